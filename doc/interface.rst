@@ -144,8 +144,9 @@ Point i of the beat (i = 0 to 3) is in bits 32i + 31 : 32i, with the real part
 in the low 16 bits and the imaginary part in the high 16 bits.
 On input the real part is the charge grid and the imaginary part the dispersion
 grid, both 16-bit two's complement.
-The output uses the same order and packing, and its values are scaled by
-2 to the power ``pot_out_exp``.
+The output uses the same order and packing.
+An output value v stands for v x 2^(``pot_out_exp`` - 12), because both
+transforms are unnormalized.
 
 Grid input
 ----------

@@ -166,7 +166,8 @@ butterfly is, for each component separately where written so:
 
 The product is saturated because a rotation can grow a component by up to
 the square root of two: with halving on, a = (24000, 24000), b = -a and
-k = 2 give 33,941 before saturation, so the written value is 32,767.
+k = 2 give 24,000 x 23,170 / 16,384 = 33,940 before saturation, so the
+written value is 32,767 and not the wrapped -31,596.
 
 The inverse (decimation-in-time) butterfly uses the conjugate twiddle and does
 not saturate the product before the post-adder:
@@ -319,8 +320,9 @@ When the mirror word arrives, lane 0 computes the mirror pair that contains the
 first word's half-0 bin and lane 1 the pair that contains its half-1 bin.
 For kx8 = 0 the halves pair straight (half 0 with half 0), and otherwise they
 cross.
-The canonical member is the first word's bin except in lane 1 for segments C
-and D with kx8 = 4, where it is the mirror word's bin.
+The canonical member is the first word's bin, except in lane 1 throughout
+segment C and in lane 1 for segment D with kx8 = 4, where it is the mirror
+word's bin.
 In segment D with kx8 = 4 both lanes compute the same pair (bins 4 and 12 of
 one word) and write the same values.
 The table is read once a cycle: the octant bin of lane 0's pair with the first
