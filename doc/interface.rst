@@ -292,6 +292,9 @@ Where requests meet
      - dropped, no acknowledge
    * - Control request at a control reset, already started in the core
      - its write takes effect, no acknowledge
+   * - Table write already started in the core when both resets come together
+     - order free: the slot holds the old or the new value, never a mix, and no
+       acknowledge is given
    * - Request in the first ``cfg_clk`` cycle after ``cfg_rst_n`` rises, or
        after the core leaves reset
      - carried out normally
