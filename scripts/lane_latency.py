@@ -6,7 +6,7 @@ import re
 import sys
 from collections import defaultdict, deque
 
-ACCESS = re.compile(r"^BANK (\S+) cycle (\d+) (read|write) ([0-9a-fA-F]{2})$")
+ACCESS = re.compile(r"^BANK (\S+) cycle (\d+) +(read|write) ([0-9a-fA-F]{2})$")
 MAX_LATENCY = 64
 PAIRS_PER_CONVOLUTION = 24 * 2048 + 2056
 

@@ -1,0 +1,48 @@
+# Gyeongju-PME synthesis settings
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+LANES ?= 2
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = gyeongju_pme
+export DESIGN_NICKNAME = gyeongju_pme
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/gyeongju_pme.func.sdc
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Libraries
+# Map at the slow corner, because the platform defaults to the fast one.
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Floorplan
+export CORE_UTILIZATION = 54
+export CORE_MARGIN = 2.16
+export MACRO_HALO = 2
+export CHANNEL_MIN_WIDTH = 15
+export CHANNEL_DENSITY = 0.5
+
+# Placement
+export PLACE_DENSITY = 0.62
+
+# Routing
+# M1 carries the cell pins, so signals start on M2. M8 and M9 belong to the
+# chip grid.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4

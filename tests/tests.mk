@@ -1,0 +1,58 @@
+# Gyeongju-PME tests and sign-off targets
+
+SIGNOFF_CONFIG := signoff/gyeongju_pme.toml
+
+.PHONY: test model-test cases-check function xprop xprop-test lane-latency lane-latency-test early ci signoff
+
+# Reference model proofs and the committed cases
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+cases-check:
+	python3 model/gen_cases.py --check
+
+# Testbench on the RTL, with mutants, through the sign-off command
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff_function
+
+# Four-state reset test on the RTL, and its failure with no reset
+xprop:
+	bash scripts/xprop.sh
+xprop-test: xprop
+	@if vvp -n build/xprop/xprop.vvp +no_reset | tee build/xprop/no_reset.log | grep -q "^xprop: PASS"; then \
+		echo "xprop-test: the test passed a design that was never reset"; exit 1; fi
+	@grep "^xprop: FAIL" build/xprop/no_reset.log
+	@echo "xprop-test: failed as expected with no reset"
+
+# Lane latency on the bank pins in RTL simulation
+LATENCY_DIR := build/latency
+lane-latency:
+	@mkdir -p $(LATENCY_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module pme_tb -Itb -Irtl \
+		--Mdir $(LATENCY_DIR)/obj $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+		tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v tb/pme_tb.sv > $(LATENCY_DIR)/build.log 2>&1
+	$(LATENCY_DIR)/obj/Vpme_tb +test=workload +bank_trace +period_ns=0.937 > $(LATENCY_DIR)/workload.log
+	python3 scripts/lane_latency.py $(LATENCY_DIR)/workload.log --convolutions $$(grep -c "^FIGURE turnaround_cycles" $(LATENCY_DIR)/workload.log)
+
+# Constraints and taps on the placed database
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_1_global_place.odb --out build/signoff_early
+
+# What CI runs
+ci: model-test cases-check function xprop-test ci-flow early check-floorplan-test
+
+test: ci
+
+# Everything, from a clean checkout to GDS and the full sign-off
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+
+# Show that the latency script fails when one write comes a cycle late
+lane-latency-test: lane-latency
+	@awk '/^BANK .* write / && ++writes == 5000 {sub(/cycle [0-9]+/, "cycle " $$4 + 1)} {print}' \
+		$(LATENCY_DIR)/workload.log > $(LATENCY_DIR)/late_write.log
+	@if python3 scripts/lane_latency.py $(LATENCY_DIR)/late_write.log --convolutions 3 > $(LATENCY_DIR)/late_write.out; then \
+		echo "lane-latency-test: the script passed a late write"; exit 1; fi
+	@tail -1 $(LATENCY_DIR)/late_write.out
+	@echo "lane-latency-test: failed as expected on a late write"
