@@ -26,32 +26,38 @@ export SDC_FILE := $(abspath constraints/gyeongju_pme.func.sdc)
 
 PYTHON_EXE ?= python3
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
-SETTINGS := $(filter-out NUM_CORES=%,$(MAKEOVERRIDES))
 
 # Run a stage only when the hash of its inputs has changed
-# $(1) stage, $(2) output, $(3) input files, $(4) command
+# $(1) stage, $(2) output, $(3) input files, $(4) settings, $(5) command
 define stage
 	@mkdir -p $(FLOW_DIR)
-	@hash=$$( { cat $(3); echo "$(SETTINGS)"; } | sha256sum | cut -c1-16 ); \
+	@hash=$$( { cat $(3); echo "$(4)"; } | sha256sum | cut -c1-16 ); \
 	if [ -f $(FLOW_DIR)/$(2) ] && [ "$$(cat $(FLOW_DIR)/$(1).hash 2>/dev/null)" = "$$hash" ]; then \
 		echo "$(1): inputs unchanged, kept $(FLOW_DIR)/$(2)"; \
 	else \
 		echo "$(1): running, log in $(FLOW_DIR)/$(1).log"; \
 		rm -f $(FLOW_DIR)/$(1).hash; \
-		( $(4) ) > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; echo "$(1): FAILED"; exit 1; }; \
+		( $(5) ) > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; echo "$(1): FAILED"; exit 1; }; \
 		echo "$$hash" > $(FLOW_DIR)/$(1).hash; \
 		echo "$(1): done"; \
 	fi
 endef
 
+# Settings that each stage reads
+settings = $(foreach name,$(1),$(name)=$($(name)))
+SYNTH_SETTINGS := $(call settings,PLATFORM DESIGN_NAME VERILOG_TOP_PARAMS CORNER ASAP7_USE_VT \
+	SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE ADDER_MAP_FILE SYNTH_ARGS ABC_AREA DONT_USE_CELLS)
+FLOORPLAN_SETTINGS := $(call settings,ASAP7_USE_VT CORE_UTILIZATION CORE_MARGIN MACRO_HALO CHANNEL_MIN_WIDTH CHANNEL_DENSITY)
+PLACE_SETTINGS := $(call settings,ASAP7_USE_VT PLACE_DENSITY PLACE_DONT_USE)
+
 RTL := $(sort $(wildcard rtl/*.sv))
 SCRIPTS := flow/scripts
-STAGE_COMMON := flow/config.mk $(SCRIPTS)/common.tcl constraints/gyeongju_pme.func.sdc
+STAGE_COMMON := $(SCRIPTS)/common.tcl constraints/gyeongju_pme.func.sdc
 
 .PHONY: synth floorplan pdn scan global_place place picture ci-flow check-floorplan check-floorplan-test
 
 synth:
-	$(call stage,synth,1_synth.v,$(RTL) flow/config.mk constraints/gyeongju_pme.func.sdc,\
+	$(call stage,synth,1_synth.v,$(RTL) constraints/gyeongju_pme.func.sdc,$(SYNTH_SETTINGS),\
 		$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
 			NUM_CORES=$(NUM_CORES) LANES=$(LANES) DONT_USE_CELLS='$(DONT_USE_CELLS)' clean_synth synth && \
 		cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v && \
@@ -59,21 +65,21 @@ synth:
 	@awk '/design hierarchy/ {found = 1} found && $$3 == "gyeongju_pme" {print "synth: " $$1 " cells, " $$2 " um2 with the macros"; exit}' $(FLOW_DIR)/1_synth_stat.txt
 
 floorplan: synth
-	$(call stage,floorplan,2_floorplan.odb,$(FLOW_DIR)/synth.hash $(STAGE_COMMON) $(SCRIPTS)/floorplan.tcl,\
+	$(call stage,floorplan,2_floorplan.odb,$(FLOW_DIR)/synth.hash $(STAGE_COMMON) $(SCRIPTS)/floorplan.tcl,$(FLOORPLAN_SETTINGS),\
 		$(OPENROAD) $(SCRIPTS)/floorplan.tcl)
-	$(call stage,pdn,3_pdn.odb,$(FLOW_DIR)/floorplan.hash $(STAGE_COMMON) $(SCRIPTS)/pdn.tcl,\
+	$(call stage,pdn,3_pdn.odb,$(FLOW_DIR)/floorplan.hash $(SCRIPTS)/common.tcl $(SCRIPTS)/pdn.tcl,,\
 		$(OPENROAD) $(SCRIPTS)/pdn.tcl)
 
 scan: floorplan
-	$(call stage,scan,4_scan.odb,$(FLOW_DIR)/pdn.hash $(STAGE_COMMON) $(SCRIPTS)/scan.tcl,\
+	$(call stage,scan,4_scan.odb,$(FLOW_DIR)/pdn.hash $(STAGE_COMMON) $(SCRIPTS)/scan.tcl,$(PLACE_SETTINGS),\
 		$(OPENROAD) $(SCRIPTS)/scan.tcl)
 
 global_place: scan
-	$(call stage,global_place,5_1_global_place.odb,$(FLOW_DIR)/scan.hash $(STAGE_COMMON) $(SCRIPTS)/place.tcl,\
+	$(call stage,global_place,5_1_global_place.odb,$(FLOW_DIR)/scan.hash $(STAGE_COMMON) $(SCRIPTS)/place.tcl,$(PLACE_SETTINGS),\
 		PLACE_STEP=global $(OPENROAD) $(SCRIPTS)/place.tcl)
 
 place: global_place
-	$(call stage,place,5_2_place.odb,$(FLOW_DIR)/global_place.hash $(STAGE_COMMON) $(SCRIPTS)/place.tcl,\
+	$(call stage,place,5_2_place.odb,$(FLOW_DIR)/global_place.hash $(STAGE_COMMON) $(SCRIPTS)/place.tcl,$(PLACE_SETTINGS),\
 		PLACE_STEP=detail $(OPENROAD) $(SCRIPTS)/place.tcl)
 
 # Draw the placed layout and its M6 congestion after a trial global route

@@ -312,8 +312,11 @@ Resets
      - Effect at the ports
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - grant and ``pot_out_valid`` low within 3 ``clk`` cycles of the pin
-       falling and until 3 cycles after it rises; a grid being loaded,
+     - the core is in reset from the third rising edge of ``clk`` after the
+       pin falls to the second after it rises, and grant and ``pot_out_valid``
+       are low after each of those edges; a beat sampled at one of them is
+       neither accepted nor counted, and the third edge after the pin rises
+       is handled normally; a grid being loaded,
        transformed or sent out is lost; the grant rises again within 32 cycles
        of the reset ending when HOLD is 0
    * - ``cfg_rst_n``

@@ -474,9 +474,12 @@ Both clocks must run while a reset is asserted.
 The minimum lengths cover the two synchronizer flops, the clock-gate latches
 and the widest handshake in flight with margin: 4 ``cfg_clk`` cycles are 17
 ``clk`` cycles.
-While the core is in reset (from the reset pin falling until 3 ``clk`` cycles
-after it rises), ``grid_in_grant`` and ``pot_out_valid`` are low, beats are
-neither accepted nor counted, and the core does not start a control access.
+The core is in reset at every rising edge of ``clk`` from the third after
+``rst_n`` falls to the second after it rises.
+A beat sampled at any of those edges is neither accepted nor counted, and one
+sampled at the third edge after ``rst_n`` rises is handled normally.
+``grid_in_grant`` and ``pot_out_valid`` are low in every cycle that follows
+such an edge, and the core does not start a control access.
 A request held across a core reset is carried out once the core leaves reset.
 A control reset alone leaves the core running.
 A core reset cuts an output grid with no marker: the interpolation unit must

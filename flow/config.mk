@@ -1,4 +1,4 @@
-# Gyeongju-PME synthesis settings
+# Gyeongju-PME flow settings
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 LANES ?= 2
@@ -23,6 +23,9 @@ export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
 
 # Synthesis
+# Keep every module, so that cells carry their instance names for placement.
+# The stock adder map left the lane 471 ps short at synthesis. The early ABC
+# pass cost the multiplier and post-adder stages 18 to 75 ps, so it is off too.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
@@ -38,7 +41,9 @@ export CHANNEL_MIN_WIDTH = 15
 export CHANNEL_DENSITY = 0.5
 
 # Placement
+# Scan flops may be resized once they are in, so only synthesis bars them.
 export PLACE_DENSITY = 0.62
+export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
 # Routing
 # M1 carries the cell pins, so signals start on M2. M8 and M9 belong to the

@@ -3,7 +3,11 @@ synth_lane_stock,uncommitted,2026-12-23,synthesis,-471,,,,,1125.9,9704,pme_lane 
 synth_lane_flat,uncommitted,2026-12-23,synthesis,-121,,,,,1452.0,12089,pme_lane alone; no adder map; -noabc; RVT; flat
 synth_lane_rvt,uncommitted,2026-12-23,synthesis,47,,,,,1641.8,13904,pme_lane alone; no adder map; -noabc; RVT; hierarchical
 synth_lane_rvt_lvt,uncommitted,2026-12-23,synthesis,147,,,,,1646.3,13893,pme_lane alone; as synth_lane_rvt with LVT; chosen
-synth_lanes_2,uncommitted,2026-12-23,synthesis,,,,,,4431.0,35497,whole block; LANES = 2; cells without the nine macros
+synth_lane_rvt_lvt_abc,uncommitted,2026-12-23,synthesis,168,,,,,1536.1,,pme_lane alone; as synth_lane_rvt_lvt with the early ABC pass
+synth_lanes_2,uncommitted,2026-12-23,synthesis,,,,,,4431.0,35451,whole block; LANES = 2; cells without the nine macros
 synth_lanes_1,uncommitted,2026-12-23,synthesis,,,,,,3134.7,24382,whole block; LANES = 1; cells without the nine macros
 place_unclocked_scan,uncommitted,2026-12-23,global placement,-1324.5,-2649.1,,,,,,scan flops lost their clock pins; reset bound below the input delay
-place_first,uncommitted,2026-12-23,detailed placement,9.7,0.0,23.4,0,,4720.4,34966,first placed run; hold at the slow corner with ideal clocks; overflow from a trial global route
+place_first,uncommitted,2026-12-23,detailed placement,9.7,0.0,23.4,0,,4720.4,34966,first placed run on an earlier netlist; ideal clocks
+place_scan_fixed,uncommitted,2026-12-23,detailed placement,11.7,0.0,25.8,0,,4718.2,34873,scan flops held at SDFHx1; ideal clocks
+place_scan_sizing,uncommitted,2026-12-23,detailed placement,14.2,0.0,25.7,0,,4717.4,34853,scan flops sized by repair; ideal clocks; 558 M6 nets cross the field
+route_first,uncommitted,2026-12-23,GDS,9.9,0.0,1.1,0,4,5150.2,38598,place_first database; extracted at the slow and fast corners; four M4 spacing markers where the bank stacks abut; lane stage spread 254 ps

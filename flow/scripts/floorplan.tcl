@@ -56,9 +56,11 @@ source $platform_dir/openRoad/make_tracks.tcl
 # A channel holds its bank channel logic and about five hold buffers for every
 # input pin of the banks that face it.
 set halo $::env(MACRO_HALO)
-set field_height 84.0
-set buffer_area 0.0729
 set bank_master [[ord::get_db] findMaster fakeram_256x64]
+set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
+set field_height [expr {2 * $bank_height}]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_[lindex [vt_tags] 0]]
+set buffer_area [expr {[ord::dbu_to_microns [$buffer_master getWidth]] * [ord::dbu_to_microns [$buffer_master getHeight]]}]
 set bank_inputs 0
 foreach mterm [$bank_master getMTerms] {
     if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
@@ -103,7 +105,7 @@ foreach inst $macros {
     if {[regexp {^u_channel_(\d)/u_bank_(\d)/u_ram$} $name -> channel local]} {
         set bank [expr {4 * $channel + $local}]
         set stack [expr {$bank / 2}]
-        set y [expr {$core_y + ($bank % 2) * 42.0}]
+        set y [expr {$core_y + ($bank % 2) * $bank_height}]
         set orientation [expr {$stack % 2 == 0 ? "MY" : "R0"}]
         place_macro -macro_name $name -location [list [lindex $stack_x $stack] $y] -orientation $orientation -exact
     } elseif {$name eq "u_table/u_ram"} {

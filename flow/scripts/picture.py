@@ -83,7 +83,6 @@ def congestion_picture(boxes, usage, layer, path):
     bands = [(0.0, 0.5, 0xd0f0d0), (0.5, 0.75, 0xf0e060), (0.75, 0.9, 0xf09030), (0.9, 100.0, 0xe02020)]
     layout, top, view = new_view(boxes)
     layers = [add_layer(layout, top, view, "die", 0x000000, boxes["die"], fill=False)]
-    layers.append(add_layer(layout, top, view, "macro", 0x606060, boxes["macro"], fill=False))
     for low, high, colour in bands:
         cells = [
             [x * GCELL, y * GCELL, (x + 1) * GCELL, (y + 1) * GCELL]
@@ -91,6 +90,7 @@ def congestion_picture(boxes, usage, layer, path):
             if low <= count / capacity < high
         ]
         layers.append(add_layer(layout, top, view, f"{low}", colour, cells))
+    layers.append(add_layer(layout, top, view, "macro", 0x000000, boxes["macro"], fill=False))
     finish(layout, view, layers, path, 1000)
 
 

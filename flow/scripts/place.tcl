@@ -4,7 +4,7 @@ source [file dirname [info script]]/common.tcl
 
 if {$::env(PLACE_STEP) eq "global"} {
     load_stage 4_scan.odb
-    set_dont_use $::env(DONT_USE_CELLS)
+    set_dont_use $::env(PLACE_DONT_USE)
 
     # Buffer the ports
     # buffer_ports skips scan_en because case analysis holds it, so it gets
@@ -23,7 +23,7 @@ if {$::env(PLACE_STEP) eq "global"} {
     save_stage 5_1_global_place.odb
 } else {
     load_stage 5_1_global_place.odb
-    set_dont_use $::env(DONT_USE_CELLS)
+    set_dont_use $::env(PLACE_DONT_USE)
     estimate_parasitics -placement
 
     # Repair slew, load and fanout

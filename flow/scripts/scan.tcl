@@ -4,7 +4,7 @@ source [file dirname [info script]]/common.tcl
 
 load_stage 3_pdn.odb
 set block [ord::get_db_block]
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(PLACE_DONT_USE)
 
 # Record each flop's clock
 # Take them before the swap, because the timer does not follow instances that
