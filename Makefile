@@ -107,3 +107,6 @@ check-floorplan-test:
 		{ echo "check-floorplan-test: the check passed a west pin on the north edge"; exit 1; } || true
 	@grep "FAIL" $(FLOW_DIR)/check_pin.log
 	@echo "check-floorplan-test: both bad cases failed as expected"
+
+include flow/backend.mk
+include tests/tests.mk

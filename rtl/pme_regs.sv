@@ -180,10 +180,17 @@ module pme_regs (
         end
     end
 
-    // Merge the new slot into the word read
+    // Merge the new slot into the word read. Decode the slot with a case,
+    // because Yosys's slang front end built logic for an indexed part-select
+    // on the left here that did not match the RTL in simulation.
     always_comb begin
         merged_word = table_read_data;
-        merged_word[32*slot +: 32] = slot_data;
+        case (slot)
+            2'd0: merged_word[31:0] = slot_data;
+            2'd1: merged_word[63:32] = slot_data;
+            2'd2: merged_word[95:64] = slot_data;
+            default: merged_word[127:96] = slot_data;
+        endcase
     end
 
     always_ff @(posedge clk) begin

@@ -100,12 +100,17 @@ set stack_x [list \
 set table_x [expr {$field_x + 2 * $macro_width + $channel_width}]
 puts [format "field %.2f um wide from x = %.2f, channels %.2f um" $field_width $field_x $channel_width]
 
+# Leave a gap between the two banks of a stack. Abutted, the upper bank's
+# lowest M4 pin sits 48 nm from the lower bank's M4 obstruction, which breaks
+# M4 spacing. The gap is a whole number of rows and of M4 tracks.
+set stack_gap 2.16
+
 foreach inst $macros {
     set name [$inst getName]
     if {[regexp {^u_channel_(\d)/u_bank_(\d)/u_ram$} $name -> channel local]} {
         set bank [expr {4 * $channel + $local}]
         set stack [expr {$bank / 2}]
-        set y [expr {$core_y + ($bank % 2) * $bank_height}]
+        set y [expr {$core_y + ($bank % 2) * ($bank_height + $stack_gap)}]
         set orientation [expr {$stack % 2 == 0 ? "MY" : "R0"}]
         place_macro -macro_name $name -location [list [lindex $stack_x $stack] $y] -orientation $orientation -exact
     } elseif {$name eq "u_table/u_ram"} {
