@@ -3,10 +3,13 @@ include = "signoff/gyeongju_pme.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 # functional mode
 [[mode]]
@@ -34,3 +37,37 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+
+# Clock-domain crossings of the control port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request_level"]
+reason = "four-phase request level into clk, two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.acknowledge_level"]
+reason = "four-phase acknowledge level into cfg_clk, two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.held_write", "u_cfg_port.held_address", "u_cfg_port.held_write_data"]
+reason = "request fields held stable in cfg_clk registers for the whole handshake, copied when the synchronized request level rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.core_read_data"]
+reason = "read data held stable from before the acknowledge level rises until it falls, sampled when the synchronized acknowledge rises"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized by two plain flops in every domain that uses it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in scan shift the reset synchronizers are part of the chains and the pins are held inactive"
