@@ -1,0 +1,164 @@
+# Clock tree synthesis
+
+proc report_slack {label} {
+    set setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+    set tns [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene slow] max] * 1e12}]
+    set hold_slow [expr {[sta::worst_slack_scene [sta::find_scene slow] min] * 1e12}]
+    set hold_fast [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
+    puts [format "cts: %-12s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS slow %7.1f ps  fast %7.1f ps" \
+        $label $setup $tns $hold_slow $hold_fast]
+}
+
+# Return the net at the top of a chain of buffers, or nothing when the chain
+# passes a clock gate
+proc tree_root {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return $net
+        }
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Read both corners
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
+foreach library $::env(SLOW_LIBS) {
+    read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIBS) {
+    read_liberty -corner fast $library
+}
+
+# Read the placed design
+read_db $::env(INPUT_DB)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The tree is routed on M5 and above, where the wire has 19 ohm/um. The
+# platform's clock estimate of 51 ohm/um would make the tree builder add
+# buffers that the routed tree does not need.
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+
+# Detach the SRAM clock pins
+# Left on the net, the SRAMs get a macro tree of their own that is balanced
+# apart from the registers, and every channel path then needs hold buffers.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    set root [$pin getNet]
+    lappend sram_pins [list $pin $root]
+    $pin disconnect
+}
+puts "cts: detached [llength $sram_pins] SRAM clock pins"
+
+# Build the trees
+# LVT buffers keep the insertion delay, and with it the OCV share of every
+# path, at about two thirds of the RVT figure.
+puts "cts: building the clock trees"
+clock_tree_synthesis \
+    -sink_clustering_enable \
+    -repair_clock_nets \
+    -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Collect the leaf nets of the register trees
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            set drives_register 1
+        }
+    }
+    if {$drives_register} {
+        lappend leaves [list $inst $net]
+    }
+}
+puts "cts: [llength $leaves] leaf nets"
+
+# Hang each SRAM on the nearest leaf of the free-running tree it came from
+foreach entry $sram_pins {
+    lassign $entry pin root
+    set source [tree_root $root]
+    if {$source eq ""} {
+        error "cts: [[$pin getInst] getName] is clocked behind a clock gate"
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 1e12
+    foreach leaf $leaves {
+        lassign $leaf inst net
+        if {[tree_root $net] ne $source} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no register leaf of [$root getName] for [[$pin getInst] getName]"
+    }
+    $pin connect $best
+    puts [format "cts: %s/clk on %s, %.1f um from its driver" \
+        [[$pin getInst] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+}
+repair_clock_nets
+
+# Legalize the tree buffers
+detailed_placement
+
+# Read the constraints again against the built tree
+# Port budgets then count from the mean arrival of the registers' clock.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# Free the scan enable so that shift paths get hold repair. Its setup is
+# left out, since the enable only settles between shift and capture and
+# shift runs at 10 ns.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+report_slack "constrained"
+
+# Repair setup, then hold at both corners
+repair_design -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 15 -verbose
+
+# Place the repair buffers
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_slack "repaired"
+
+# Report
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+# Save
+write_db $::env(OUTPUT_DB)
+puts "cts: wrote $::env(OUTPUT_DB)"

@@ -1,0 +1,177 @@
+# Timing repair on the routed design
+
+proc report_misses {label} {
+    set setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+    set tns [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene slow] max] * 1e12}]
+    set hold_slow [expr {[sta::worst_slack_scene [sta::find_scene slow] min] * 1e12}]
+    set hold_fast [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
+    set slew [sta::max_slew_violation_count]
+    set capacitance [sta::max_capacitance_violation_count]
+    sta::redirect_string_begin
+    report_check_types -max_fanout -violators
+    set fanout [regexp -all -line {VIOLATED} [sta::redirect_string_end]]
+    puts [format "eco: %-10s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS slow %7.1f ps  fast %7.1f ps  slew %d  cap %d  fanout %d" \
+        $label $setup $tns $hold_slow $hold_fast $slew $capacitance $fanout]
+    return [expr {$setup < 0 || $hold_slow < 0 || $hold_fast < 0 || $slew + $capacitance + $fanout > 0}]
+}
+
+# Read both corners
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
+foreach library $::env(SLOW_LIBS) {
+    read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIBS) {
+    read_liberty -corner fast $library
+}
+
+# Read the routed design
+set input $::env(INPUT_DB)
+set output $::env(OUTPUT_DB)
+read_db $input
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Free the scan enable so that shift paths keep their hold repair. Its setup
+# is left out, since the enable only settles between shift and capture.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+# Find parasitics, from sign-off first
+set slow_spef ""
+set fast_spef ""
+foreach file [glob -nocomplain $::env(SIGNOFF_PARASITICS)/*.spef] {
+    switch -glob -- [file tail $file] {
+        *SS* {set slow_spef $file}
+        *FF* {set fast_spef $file}
+    }
+}
+if {$slow_spef eq "" || $fast_spef eq ""} {
+    set slow_spef $::env(ROUTED_SPEF)
+    set fast_spef $::env(ROUTED_SPEF)
+}
+
+# Extract in a session of its own when no SPEF exists
+# extract_parasitics drops the router's patches from the database in memory,
+# and this session may write that database.
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+if {![file exists $slow_spef]} {
+    set slow_spef $report_dir/eco_input.spef
+    set fast_spef $slow_spef
+    set script [open $report_dir/eco_extract.tcl w]
+    puts $script "read_db [file normalize $input]"
+    puts $script "define_process_corner -ext_model_index 0 X"
+    puts $script "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+    puts $script "write_spef $slow_spef"
+    close $script
+    puts "eco: extracting parasitics"
+    exec openroad -no_init -exit $report_dir/eco_extract.tcl >@ stdout 2>@ stderr
+}
+puts "eco: parasitics slow $slow_spef"
+puts "eco: parasitics fast $fast_spef"
+read_spef -corner slow $slow_spef
+read_spef -corner fast $fast_spef
+
+# Stop here when nothing misses
+if {![report_misses "before"]} {
+    file copy -force $input $output
+    puts "eco: nothing to repair, $output is a copy of the routed database"
+    exit
+}
+
+# Record every cell as it stands
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Route globally again
+# The resizer estimates each net that it changes from the global routes,
+# which a saved database does not hold. The SPEF is then read again over the
+# estimates.
+remove_fillers
+global_route -congestion_report_file $report_dir/congestion_eco_start.rpt
+estimate_parasitics -global_routing
+read_spef -corner slow $slow_spef
+read_spef -corner fast $fast_spef
+
+# Repair with the global routes kept current
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin 0 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+
+# Lock every cell that kept its master
+# Only new and resized cells may move in legalization, so the rest of the
+# routing stays valid.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "eco: [llength $changed] cells added or resized"
+
+# Clear the wires of every net on a changed cell
+set rerouted 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+}
+puts "eco: $rerouted nets to route again"
+
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+
+# Route the changed nets in detail
+detailed_route \
+    -output_drc $report_dir/eco_drc.rpt \
+    -verbose 1
+
+# Fill and connect
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^FILLER(xp5)?_ASAP7_75t_} [$master getName]]} {
+            lappend fillers [$master getName]
+        }
+    }
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# Report on estimated parasitics
+# The SPEF no longer matches the changed nets. The next sign-off run
+# extracts again.
+estimate_parasitics -global_routing
+report_misses "after"
+
+# Save
+write_db $output
+puts "eco: wrote $output"

@@ -1,0 +1,118 @@
+# Global and detailed routing
+
+proc report_slack {label} {
+    set setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+    set tns [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene slow] max] * 1e12}]
+    set hold_slow [expr {[sta::worst_slack_scene [sta::find_scene slow] min] * 1e12}]
+    set hold_fast [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
+    puts [format "route: %-12s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS slow %7.1f ps  fast %7.1f ps" \
+        $label $setup $tns $hold_slow $hold_fast]
+}
+
+proc legalize_and_reroute {report} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report
+}
+
+# Read both corners
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
+foreach library $::env(SLOW_LIBS) {
+    read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIBS) {
+    read_liberty -corner fast $library
+}
+
+# Read the design with its clock tree
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Free the scan enable so that shift paths keep their hold repair. Its setup
+# is left out, since the enable only settles between shift and capture.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+# Route signals on M2 to M7 and the clock on M4 to M7
+# M1 serves pin access only, and M8 and M9 belong to the chip grid.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Reserve routing resources by layer
+# M2 and M3 carry the cell pin access and the rails' vias, so they keep the
+# most in reserve. M6 is the only east-west layer over the macro field, and
+# 0.2 leaves it about 880 of its 1,100 free tracks there for the crossing.
+set adjustments {M2 0.50 M3 0.35 M4 0.25 M5 0.25 M6 0.20 M7 0.20}
+foreach {layer adjustment} $adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+puts "route: global routing"
+pin_access
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_slack "global route"
+
+# Repair slew, capacitance and fanout on the routed estimates
+repair_design -verbose
+legalize_and_reroute $report_dir/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+legalize_and_reroute $report_dir/congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+report_slack "repaired"
+
+# Repair antennas
+# ASAP7 has no antenna rules, so this normally finds nothing. Any count
+# that remains after repair stops the run.
+set antenna_nets [check_antennas -report_file $report_dir/antenna_global.rpt]
+if {$antenna_nets > 0} {
+    repair_antennas -iterations 5
+    check_placement
+    set antenna_nets [check_antennas -report_file $report_dir/antenna_global.rpt]
+    if {$antenna_nets > 0} {
+        error "route: $antenna_nets nets break the antenna rules after repair"
+    }
+}
+
+# Save the globally routed design
+write_guides $report_dir/route.guide
+write_db $::env(GLOBAL_ROUTE_DB)
+puts "route: wrote $::env(GLOBAL_ROUTE_DB)"
+
+# Route in detail
+puts "route: detailed routing"
+detailed_route \
+    -output_drc $report_dir/route_drc.rpt \
+    -output_maze $report_dir/maze.log \
+    -drc_report_iter_step 5 \
+    -verbose 1
+
+# Check antennas again on the real wires
+set antenna_nets [check_antennas -report_file $report_dir/antenna_detailed.rpt]
+if {$antenna_nets > 0} {
+    error "route: $antenna_nets nets break the antenna rules after detailed routing"
+}
+
+# Count the router's remaining violations
+set violations 0
+if {[file exists $report_dir/route_drc.rpt]} {
+    set report [open $report_dir/route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+}
+puts "route: $violations detailed routing violations"
+
+# Save the routed design
+write_db $::env(OUTPUT_DB)
+puts "route: wrote $::env(OUTPUT_DB)"

@@ -1,0 +1,82 @@
+# Clock tree report
+
+# Run a report and return its text
+proc report_text {args} {
+    sta::redirect_string_begin
+    {*}$args
+    return [sta::redirect_string_end]
+}
+
+set corners {slow fast}
+set clocks {clk cfg_clk}
+
+# Read both corners
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners {*}$corners
+foreach library $::env(SLOW_LIBS) {
+    read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIBS) {
+    read_liberty -corner fast $library
+}
+
+# Read the routed design and its parasitics
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set spef(slow) $::env(SLOW_SPEF)
+set spef(fast) $::env(FAST_SPEF)
+foreach corner $corners {
+    if {![file exists $spef($corner)]} {
+        error "clock_report: no parasitics for corner $corner ($spef($corner))"
+    }
+    read_spef -name $corner -corner $corner $spef($corner)
+    puts "clock_report: read $spef($corner) for corner $corner"
+}
+
+# Check that each corner is annotated
+foreach corner $corners {
+    sta::redirect_string_begin
+    report_parasitic_annotation -name $corner
+    set text [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+        error "clock_report: no annotation report for corner $corner"
+    }
+    puts "clock_report: corner $corner has $unannotated unannotated drivers"
+}
+
+# Measure each clock at each corner
+set rows {}
+foreach clock $clocks {
+    if {[llength [get_clocks -quiet $clock]] == 0} {
+        error "clock_report: clock $clock is not defined"
+    }
+    foreach corner $corners {
+        set latency [report_text report_clock_latency -clocks $clock -scenes $corner]
+        if {![regexp -line {^\s*([-\d.]+)\s+([-\d.]+)\s+latency$} $latency -> earliest latest]} {
+            error "clock_report: no latency of $clock at $corner"
+        }
+        # Call the command under report_clock_skew, which fails on -clocks in
+        # this OpenSTA release
+        set scene [list [sta::find_scene $corner]]
+        set setup [report_text sta::report_clk_skew [get_clocks $clock] $scene setup 0 2]
+        if {![regexp -line {^\s*([-\d.]+)\s+setup skew$} $setup -> setup_skew]} {
+            error "clock_report: no setup skew of $clock at $corner"
+        }
+        set hold [report_text sta::report_clk_skew [get_clocks $clock] $scene hold 0 2]
+        if {![regexp -line {^\s*([-\d.]+)\s+hold skew$} $hold -> hold_skew]} {
+            error "clock_report: no hold skew of $clock at $corner"
+        }
+        lappend rows [list $clock $corner $earliest $latest [expr {$latest - $earliest}] $setup_skew $hold_skew]
+    }
+}
+
+# Print the table
+set format "%-8s %-6s %12s %12s %10s %11s %10s"
+puts ""
+puts [format $format clock corner "earliest ps" "latest ps" "spread ps" "setup skew" "hold skew"]
+foreach row $rows {
+    lassign $row clock corner earliest latest spread setup_skew hold_skew
+    puts [format "%-8s %-6s %12.1f %12.1f %10.1f %11.1f %10.1f" \
+        $clock $corner $earliest $latest $spread $setup_skew $hold_skew]
+}
