@@ -101,11 +101,11 @@ check-floorplan-test:
 	@echo "check-floorplan-test: top routing layer M8"
 	@if $(MAKE) -s check-floorplan CHECK_DB=$(CHECK_DB) CHECK_SETTINGS=tests/cases/flow_top_layer_m8.mk > $(FLOW_DIR)/check_m8.log 2>&1; then \
 		echo "check-floorplan-test: the check passed a top layer of M8"; exit 1; fi
-	@grep "FAIL" $(FLOW_DIR)/check_m8.log
+	@grep "^FAIL: top routing layer" $(FLOW_DIR)/check_m8.log
 	@echo "check-floorplan-test: pin moved to the wrong edge"
-	@CHECK_DB=$(CHECK_DB) CHECK_PATCH=tests/cases/flow_pin_on_north_edge.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_pin.log 2>&1 && \
+	@CHECK_DB=$(CHECK_DB) CHECK_LEGALIZE=$(CHECK_LEGALIZE) CHECK_PATCH=tests/cases/flow_pin_on_north_edge.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_pin.log 2>&1 && \
 		{ echo "check-floorplan-test: the check passed a west pin on the north edge"; exit 1; } || true
-	@grep "FAIL" $(FLOW_DIR)/check_pin.log
+	@grep "^FAIL: every pin on its edge" $(FLOW_DIR)/check_pin.log
 	@echo "check-floorplan-test: both bad cases failed as expected"
 
 include flow/backend.mk

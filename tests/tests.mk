@@ -40,7 +40,8 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_1_global_place.odb --out build/signoff_early
 
 # What CI runs
-ci: model-test cases-check function xprop-test ci-flow early check-floorplan-test
+ci: model-test cases-check function xprop-test ci-flow early
+	$(MAKE) check-floorplan-test CHECK_DB=5_1_global_place.odb CHECK_LEGALIZE=1
 
 test: ci
 
