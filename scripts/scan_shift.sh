@@ -4,7 +4,7 @@ set -eu -o pipefail
 cd "$(dirname "$0")/.."
 
 flow_dir="${FLOW_DIR:-build/flow}"
-netlist="${1:-$flow_dir/6_final.v}"
+netlist="${SCAN_NETLIST:-$flow_dir/6_final.v}"
 work=build/scan_shift
 mkdir -p "$work/cells"
 [ -f "$netlist" ] || { echo "scan: FAIL, no netlist $netlist"; exit 1; }
@@ -34,5 +34,5 @@ iverilog -g2012 -s scan_tb -o "$work/scan.vvp" \
     "$netlist" tb/scan_tb.sv > "$work/compile.log" 2>&1 || { tail -20 "$work/compile.log"; echo "scan: FAIL, compile"; exit 1; }
 
 # Shift through every chain
-vvp -n "$work/scan.vvp" $lengths "$@" | tee "$work/run.log"
+vvp -n "$work/scan.vvp" "$@" $lengths | grep -v "^ *[0-9]* fakeram" | tee "$work/run.log"
 grep -q "^scan: PASS" "$work/run.log"

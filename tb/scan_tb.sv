@@ -26,6 +26,7 @@ module scan_tb;
     integer chain;
     integer cycle;
     integer seed = 1;
+    integer value;
 
     // Both clocks shift at 10 ns in phase
     gyeongju_pme dut (
@@ -55,10 +56,11 @@ module scan_tb;
     initial begin
         // Read the chain lengths
         for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-            if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain])) begin
+            if (!$value$plusargs($sformatf("length%0d=%%d", chain), value)) begin
                 $display("scan: FAIL, no length given for chain %0d", chain);
                 $finish;
             end
+            length[chain] = value;
             if (length[chain] > longest)
                 longest = length[chain];
         end
@@ -79,11 +81,11 @@ module scan_tb;
                     checks = checks + 1;
                     // Every scan flop passes its inverted output on, so a chain of
                     // odd length inverts the pattern
-                    if (scan_out[chain] !== (pattern[chain][cycle - length[chain]] ^ (length[chain] % 2))) begin
+                    if (scan_out[chain] !== (pattern[chain][cycle - length[chain]] ^ length[chain][0])) begin
                         failures = failures + 1;
                         if (failures <= 10)
                             $display("scan: chain %0d cycle %0d out %b, expected %b", chain, cycle, scan_out[chain],
-                                     pattern[chain][cycle - length[chain]] ^ (length[chain] % 2));
+                                     pattern[chain][cycle - length[chain]] ^ length[chain][0]);
                     end
                 end
             end

@@ -57,3 +57,12 @@ lane-latency-test: lane-latency
 		echo "lane-latency-test: the script passed a late write"; exit 1; fi
 	@tail -1 $(LATENCY_DIR)/late_write.out
 	@echo "lane-latency-test: failed as expected on a late write"
+
+# Scan shift through every chain of the final netlist, and its failure on a wrong chain length
+scan-shift:
+	bash scripts/scan_shift.sh
+scan-shift-test: scan-shift
+	@if bash scripts/scan_shift.sh +length0=1 > build/scan_shift/wrong_length.log 2>&1; then \
+		echo "scan-shift-test: the test passed a wrong chain length"; exit 1; fi
+	@grep "^scan: FAIL" build/scan_shift/wrong_length.log
+	@echo "scan-shift-test: failed as expected on a wrong chain length"
