@@ -92,6 +92,61 @@ def twiddle_overflow_grid(seed):
     return grid
 
 
+def peak_threshold_grid():
+    # Put full scale on every even x and a small value at x = 1. The forward
+    # transform then leaves about 16384 in bins 0 and 8 of the x axis, a few
+    # units in its other bins, and zero everywhere else.
+    profile = [32767 if x % 2 == 0 else 0 for x in range(16)]
+    profile[1] = 64
+    return [(profile[x], 0) for z in range(16) for y in range(16) for x in range(16)]
+
+
+def peak_threshold_table():
+    # Scale bins 0 and 8 to 8193 and -8190. The first inverse pass then halves
+    # 16383 in the bottom real part of word 0, which lane 0 computes, and no
+    # other component of that pass reaches quarter scale.
+    slots = smooth_table(3.0, 2.0)
+    slots[0] = model.pack_slot(32762, model.unpack_slot(slots[0])[1])
+    slots[8] = model.pack_slot(-32768, model.unpack_slot(slots[8])[1])
+    return slots
+
+
+class LateHalvingEngine(model.Engine):
+    # Drop the peak of the first inverse pass, so that the halving comes one stage later
+    def finish_stage(self, name, halve):
+        if name == model.pass_name("inverse", 0):
+            self.stage_peak = False
+        super().finish_stage(name, halve)
+
+
+def peak_threshold_holds():
+    grid = peak_threshold_grid()
+    table = peak_threshold_table()
+    images = {}
+
+    # keep the bank image after each stage
+    def keep(stage, name, banks, peak, halve):
+        images[name] = [banks[bank][address] for bank, address in map(model.bank_map, range(model.WORDS))]
+
+    output, _ = model.convolve(grid, table, on_stage=keep)
+    top, bottom = images["spectral"][0]
+    quarter = [(u, half, part) for u, word in enumerate(images[model.pass_name("inverse", 0)])
+               for half, point in enumerate(word) for part, value in enumerate(point)
+               if abs(value) >= model.PEAK_LIMIT]
+    if top[0] - bottom[0] != 16383 or quarter != [(0, 1, 0)]:
+        return False
+
+    # a halving one stage later must change the output
+    engine = LateHalvingEngine(table)
+    engine.load(grid)
+    for number in range(model.TRANSFORM_PASSES):
+        engine.butterfly_pass("forward", number)
+    engine.spectral_pass(model.spectral_order())
+    for number in range(model.TRANSFORM_PASSES):
+        engine.butterfly_pass("inverse", number)
+    return engine.unload() != output
+
+
 def quiet_grid(seed):
     # Use 64 nonzero points, because a dense grid of this size still grows past
     # quarter scale in the last forward passes.
@@ -134,6 +189,9 @@ CASES = {
     "quiet": (
         lambda: quiet_grid(81), lambda: smooth_table(1.5, 1.0),
         lambda stats, exponent: exponent == 0),
+    "peak_threshold": (
+        peak_threshold_grid, peak_threshold_table,
+        lambda stats, exponent: halvings(stats)[14:16] == [1, 1] and peak_threshold_holds()),
 }
 
 

@@ -32,7 +32,7 @@ module pme_tb;
   localparam logic [11:0] ADDR_EXPONENT = 12'h804;
 
   // Cases
-  localparam int CASES = 8;
+  localparam int CASES = 9;
   localparam int RANDOM_SMALL = 0;
   localparam int RANDOM_FULL = 1;
   localparam int IMPULSE = 2;
@@ -41,6 +41,7 @@ module pme_tb;
   localparam int TWIDDLE_OVERFLOW = 5;
   localparam int TABLE_B = 6;
   localparam int QUIET = 7;
+  localparam int PEAK_THRESHOLD = 8;
 
   typedef struct {
     bit          write;
@@ -590,19 +591,21 @@ module pme_tb;
     cfg_expect(ADDR_DROPPED, 0, "after a grid with gaps");
   endtask
 
-  // Full-scale, saturating and twiddle-overflow grids
+  // Full-scale, saturating and twiddle-overflow grids, and one at the peak threshold
   task automatic test_extremes();
     deadline = 200000;
     load_case(FULL_SCALE);
     load_case(SATURATE);
     load_case(TWIDDLE_OVERFLOW);
+    load_case(PEAK_THRESHOLD);
     power_up();
 
     stream_grid(SATURATE, 0);
     stream_grid(FULL_SCALE, 0);
     stream_grid(TWIDDLE_OVERFLOW, 0);
+    stream_grid(PEAK_THRESHOLD, 0);
     wait_outputs();
-    cfg_expect(ADDR_EXPONENT, 32'(case_exponent[TWIDDLE_OVERFLOW]), "after the extreme grids");
+    cfg_expect(ADDR_EXPONENT, 32'(case_exponent[PEAK_THRESHOLD]), "after the extreme grids");
   endtask
 
   // Register map, table access and table changes around a running grid
@@ -964,6 +967,9 @@ module pme_tb;
       end
     join
     check(!last_access.acknowledged, "table write in the spectral pass acknowledged before the pass ended");
+
+    // read slot 6 at once, which the cut write to slot 5 must leave alone
+    cfg_expect(12'd6, table_slots[RANDOM_SMALL][6], "slot 6 read while a cut write to slot 5 waits", 1);
     wait_until(loaded + SPECTRAL_DONE + 500);
     idle_fields_fixed = 0;
 

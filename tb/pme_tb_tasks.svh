@@ -59,6 +59,7 @@ function automatic string case_name(input int index);
     SATURATE:         return "saturate";
     TWIDDLE_OVERFLOW: return "twiddle_overflow";
     TABLE_B:          return "table_b";
+    PEAK_THRESHOLD:   return "peak_threshold";
     default:          return "quiet";
   endcase
 endfunction
