@@ -9,6 +9,12 @@ if {$db_file eq "" || ![file exists $db_file]} {
 read_db $db_file
 set block [ord::get_db_block]
 
+# Apply a deliberate fault when asked, to show that the check fails
+if {[info exists ::env(CHECK_PATCH)]} {
+    puts "vt_share: applying $::env(CHECK_PATCH)"
+    source $::env(CHECK_PATCH)
+}
+
 # Count standard cells by flavour, leaving out fill, taps and macros
 set counts [dict create R 0 L 0 SL 0]
 set total 0

@@ -46,8 +46,9 @@ ci: model-test cases-check function xprop-test ci-flow early
 test: ci
 
 # Everything, from a clean checkout to GDS and the full sign-off
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+signoff: eco
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out build/signoff
+	$(MAKE) own-checks
 
 # Show that the latency script fails when one write comes a cycle late
 lane-latency-test: lane-latency
@@ -66,3 +67,15 @@ scan-shift-test: scan-shift
 		echo "scan-shift-test: the test passed a wrong chain length"; exit 1; fi
 	@grep "^scan: FAIL" build/scan_shift/wrong_length.log
 	@echo "scan-shift-test: failed as expected on a wrong chain length"
+
+# SLVT share of the final layout, and its failure with every cell on SLVT
+vt-share:
+	CHECK_DB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/vt_share.tcl
+vt-share-test:
+	@if CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_PATCH=tests/cases/vt_share_all_slvt.tcl $(OPENROAD) scripts/vt_share.tcl \
+		> $(FLOW_DIR)/vt_share_bad.log 2>&1; then echo "vt-share-test: the check passed an all-SLVT layout"; exit 1; fi
+	@grep "^vt_share: FAIL" $(FLOW_DIR)/vt_share_bad.log
+	@echo "vt-share-test: failed as expected on an all-SLVT layout"
+
+# The project's own checks on the final layout
+own-checks: xprop-test lane-latency-test scan-shift-test vt-share vt-share-test stage-slack clock-report
