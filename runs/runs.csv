@@ -11,3 +11,4 @@ place_first,uncommitted,2026-12-23,detailed placement,9.7,0.0,23.4,0,,4720.4,349
 place_scan_fixed,uncommitted,2026-12-23,detailed placement,11.7,0.0,25.8,0,,4718.2,34873,scan flops held at SDFHx1; ideal clocks
 place_scan_sizing,uncommitted,2026-12-23,detailed placement,14.2,0.0,25.7,0,,4717.4,34853,scan flops sized by repair; ideal clocks; 558 M6 nets cross the field
 route_first,uncommitted,2026-12-23,GDS,9.9,0.0,1.1,0,4,5150.2,38598,place_first database; extracted at the slow and fast corners; four M4 spacing markers where the bank stacks abut; lane stage spread 254 ps
+route_signoff,c61b436,2026-12-23,GDS and sign-off,11.8,0.0,5.7,0,0,5187.3,38922,signoff timing after the ECO; hold at FF; SIGNOFF PASS; lane stage spread 386 ps
