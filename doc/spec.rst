@@ -518,7 +518,9 @@ From west to east it holds bank stack 0 (banks 0 and 1, pins east), channel 0,
 bank stack 1 (banks 2 and 3, pins west), the influence table (pins east) with
 its own channel, bank stack 2 (banks 4 and 5, pins east), channel 1 and bank
 stack 3 (banks 6 and 7, pins west).
-A bank stack is two 42 um banks one above the other, 84 um tall like the table.
+A bank stack is two 42 um banks one above the other with a 2.16 um gap, so
+that the upper bank's lowest M4 pin keeps its spacing to the lower bank's
+obstruction.
 Each channel is at least 15 um wide so that its rows get taps, and holds the
 bank channel logic and the hold buffers of the banks facing it.
 Lane 0 sits west of the field and lane 1 east of it.
@@ -539,10 +541,13 @@ Each channel selects the word of each parity among its own banks, so only
 selected words cross: two 64-bit words from channel 1 to lane 0, two from
 channel 0 to lane 1, a 64-bit half-word pair from each lane to the far channel,
 and the 32-bit gains, with control.
-The load bus shares lane 0's write path and the unload bus shares lane 1's read
-path.
-That is about 500 nets across the centre of the field, 45% of the tracks left
-by the straps and 60% of those left after the adjustment.
+The unload bus shares lane 1's read path.
+The load bus cannot share lane 0's write path, because a beat fills two whole
+words of one channel and lane 0 writes only half words, so it runs as a
+128-bit bus of its own to both channels.
+The placed design has 558 nets across the centre of the field, 51% of the
+tracks left by the straps and 66% of those left after the adjustment, and its
+global route had no overflow on M6.
 
 Pins
 ~~~~
