@@ -66,7 +66,8 @@ the test or run that covers it.
      - Each channel selects the word of each parity among its own banks, and the
        load and unload buses share lane write and read paths, so about 500 nets
        cross (specification, Crossing budget).
-     - Congestion map of the first placed run.
+     - Congestion map of run place_first: 558 nets cross on M6 (the load bus
+       could not share a lane path), with no overflow.
    * - R7
      - A core reset at load beat 500 leaves the producer sending, and the next grid
        mixes two grids; a reset during unload leaves the consumer out of step.
