@@ -74,6 +74,12 @@ Open:
 * Six surviving mutants remain; five cannot change an output, and one changes
   only the time of `cfg_ack` by one cycle, which the interface does not bound
   (`runs/mutants_first.rst`).
+* The grid input and potential output staging registers and the control
+  registers load through enables on the free clock. The specification's
+  Clocks section puts clock gates in front of the staging data registers, and
+  only the load, table and lane data registers have them so far.
+* The bank channel's conflict assertion can fire at time zero in a simulation
+  that starts from random state, before any reset has acted.
 * The static drop is fed over all M7 straps and leaves out the chip grid.
 * The SRAMs have a typical view only, so every figure that rests on them is an
   estimate.
