@@ -12,8 +12,9 @@ It is hardened as one flat block, `gyeongju_pme`.
 
 ![Placed layout, run place_first: lane 0 west, lane 1 east, channels between the bank stacks](runs/place_first_layout.png)
 
-The specification is in `doc/spec.rst`, the ports, registers and integration
-notes in `doc/interface.rst`, and the review table in `doc/design_review.rst`.
+The documents in `doc/` are *Gyeongju-PME specification*, *Gyeongju-PME
+interface* (ports, registers and integration notes) and *Gyeongju-PME design
+review*.
 Run records are in `runs/`.
 
 ## Targets and results
