@@ -9,6 +9,7 @@
     "rtl/pme_twiddle.sv",
     "rtl/pme_mult.sv",
     "rtl/pme_lane.sv",
+    "rtl/pme_lane_feed.sv",
     "rtl/pme_exponent.sv",
     "rtl/pme_addr_gen.sv",
     "rtl/pme_bank_channel.sv",

@@ -349,11 +349,12 @@ stages whose routed worst setup slacks must lie within 90 ps of each other.
      - read capture (bank channel)
      - SRAM clock to output
    * - 2
-     - channel output
-     - selection of the word of each parity among the channel's banks
+     - lane feed
+     - selection of the word of each parity among each channel's banks,
+       crossing to the lane's feed, selection between channels
    * - 3
      - lane input
-     - crossing to the lane, selection between channels, operand order
+     - operand order, negation of the second point
    * - 4
      - pre-adder
      - forward sum and difference with halving and saturation, spectral S and D
@@ -438,9 +439,12 @@ flag and write data are held stable in ``cfg_clk`` registers for the whole
 handshake, so the core copies them without a synchronizer.
 
 Clock gates (``ICGx1_ASAP7_75t_R`` behind ``pme_clock_gate``) sit in front of
-the lane data registers, the table data path and the staging data registers,
-each enabled only when its data moves, with ``scan_en`` on the test input.
-Valid, enable, state and flag flops stay on the free-running clock.
+the lane data registers, the table data path, the staging data registers and
+the data registers of the register block, each enabled only when its data
+moves, with ``scan_en`` on the test input.
+Valid, enable, state and flag flops stay on the free-running clock, and so do
+the lane feeds, which load every cycle.
+The ``cfg_clk`` registers of the control port load through enables.
 
 Resets
 ~~~~~~
@@ -538,10 +542,13 @@ Over the 84 um field height M6 has 84 / 0.064 = 1,312 tracks at its 64 nm
 pitch, about 1,100 once the power straps are taken out, and about 850 after
 the router's layer adjustment.
 Each channel selects the word of each parity among its own banks, so only
-selected words cross: two 64-bit words from channel 1 to lane 0, two from
-channel 0 to lane 1, a 64-bit half-word pair from each lane to the far channel,
-and the 32-bit gains, with control.
-The unload bus shares lane 1's read path.
+selected words cross: two 64-bit words from channel 1 to lane 0's feed, two
+from channel 0 to lane 1's feed, a 64-bit half-word pair from each lane to the
+far channel, and the 32-bit gains, with control.
+Each lane has its own feed, which selects between the channels and registers
+the lane's control, so the crossing ends in stage 2 and no control register is
+shared by the two lanes.
+The unload bus shares lane 1's feed.
 The load bus cannot share lane 0's write path, because a beat fills two whole
 words of one channel and lane 0 writes only half words, so it runs as a
 128-bit bus of its own to both channels.

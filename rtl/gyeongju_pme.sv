@@ -104,6 +104,7 @@ module gyeongju_pme #(
         .clk(clk),
         .rst(rst),
         .core_cfg_rst(core_cfg_rst),
+        .scan_en(scan_en),
         .access_valid(access_valid),
         .access_write(access_write),
         .access_address(access_address),
@@ -140,6 +141,7 @@ module gyeongju_pme #(
     pme_grid_in u_grid_in (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .grant(grant),
         .grid_in_valid(grid_in_valid),
         .grid_in_data(grid_in_data),
@@ -201,10 +203,10 @@ module gyeongju_pme #(
     logic            spectral_table_read;
     logic [7:0]      spectral_table_address;
     logic [1:0]      spectral_table_slot;
+    logic            feed_even_channel;
+    logic            feed_odd_channel;
     logic            control_valid;
     logic [1:0]      operation;
-    logic            even_channel;
-    logic            odd_channel;
     logic            top_is_odd;
     logic            in_word;
     logic [2:0]      twiddle_index_0;
@@ -214,7 +216,6 @@ module gyeongju_pme #(
     logic            spectral_cross;
     logic            spectral_swap;
     logic            unload_valid;
-    logic            unload_channel;
     logic            unload_swap;
 
     pme_addr_gen #(
@@ -244,10 +245,10 @@ module gyeongju_pme #(
         .table_read(spectral_table_read),
         .table_address(spectral_table_address),
         .table_slot(spectral_table_slot),
+        .feed_even_channel(feed_even_channel),
+        .feed_odd_channel(feed_odd_channel),
         .control_valid(control_valid),
         .operation(operation),
-        .even_channel(even_channel),
-        .odd_channel(odd_channel),
         .top_is_odd(top_is_odd),
         .in_word(in_word),
         .twiddle_index_0(twiddle_index_0),
@@ -257,7 +258,6 @@ module gyeongju_pme #(
         .spectral_cross(spectral_cross),
         .spectral_swap(spectral_swap),
         .unload_valid(unload_valid),
-        .unload_channel(unload_channel),
         .unload_swap(unload_swap)
     );
 
@@ -447,13 +447,100 @@ module gyeongju_pme #(
         table_gain_delayed <= table_gain;
     end
 
+    // Lane feeds
+
+    typedef struct packed {
+        logic       valid;
+        logic [1:0] operation;
+        logic       top_is_odd;
+        logic       in_word;
+        logic       halve;
+        logic [2:0] twiddle_index;
+        logic       spectral_parity;
+        logic       spectral_second;
+        logic       spectral_cross;
+        logic       spectral_swap;
+    } lane_control_t;
+
+    logic [63:0]   lane_0_even_word;
+    logic [63:0]   lane_0_odd_word;
+    logic [63:0]   lane_1_even_word;
+    logic [63:0]   lane_1_odd_word;
+    lane_control_t lane_0_control;
+    lane_control_t lane_1_control;
+
+    // Give each lane its own feed, so that the words cross the field and meet
+    // the channel selection before the lane input stage
+    pme_lane_feed u_feed_0 (
+        .clk(clk),
+        .rst(rst),
+        .next_even_channel(feed_even_channel),
+        .next_odd_channel(feed_odd_channel),
+        .channel_even_word_0(even_word_0),
+        .channel_odd_word_0(odd_word_0),
+        .channel_even_word_1(even_word_1),
+        .channel_odd_word_1(odd_word_1),
+        .control_valid(control_valid),
+        .operation(operation),
+        .top_is_odd(top_is_odd),
+        .in_word(in_word),
+        .halve(halve),
+        .twiddle_index(twiddle_index_0),
+        .spectral_parity(spectral_parity),
+        .spectral_second(spectral_second),
+        .spectral_cross(spectral_cross),
+        .spectral_swap(1'b0),
+        .even_word(lane_0_even_word),
+        .odd_word(lane_0_odd_word),
+        .lane_valid(lane_0_control.valid),
+        .lane_operation(lane_0_control.operation),
+        .lane_top_is_odd(lane_0_control.top_is_odd),
+        .lane_in_word(lane_0_control.in_word),
+        .lane_halve(lane_0_control.halve),
+        .lane_twiddle_index(lane_0_control.twiddle_index),
+        .lane_spectral_parity(lane_0_control.spectral_parity),
+        .lane_spectral_second(lane_0_control.spectral_second),
+        .lane_spectral_cross(lane_0_control.spectral_cross),
+        .lane_spectral_swap(lane_0_control.spectral_swap)
+    );
+
+    pme_lane_feed u_feed_1 (
+        .clk(clk),
+        .rst(rst),
+        .next_even_channel(feed_even_channel),
+        .next_odd_channel(feed_odd_channel),
+        .channel_even_word_0(even_word_0),
+        .channel_odd_word_0(odd_word_0),
+        .channel_even_word_1(even_word_1),
+        .channel_odd_word_1(odd_word_1),
+        .control_valid(control_valid),
+        .operation(operation),
+        .top_is_odd(top_is_odd),
+        .in_word(in_word),
+        .halve(halve),
+        .twiddle_index(twiddle_index_1),
+        .spectral_parity(spectral_parity),
+        .spectral_second(spectral_second),
+        .spectral_cross(spectral_cross),
+        .spectral_swap(spectral_swap),
+        .even_word(lane_1_even_word),
+        .odd_word(lane_1_odd_word),
+        .lane_valid(lane_1_control.valid),
+        .lane_operation(lane_1_control.operation),
+        .lane_top_is_odd(lane_1_control.top_is_odd),
+        .lane_in_word(lane_1_control.in_word),
+        .lane_halve(lane_1_control.halve),
+        .lane_twiddle_index(lane_1_control.twiddle_index),
+        .lane_spectral_parity(lane_1_control.spectral_parity),
+        .lane_spectral_second(lane_1_control.spectral_second),
+        .lane_spectral_cross(lane_1_control.spectral_cross),
+        .lane_spectral_swap(lane_1_control.spectral_swap)
+    );
+
     // Unload
 
     logic         unload_word_valid;
-    logic         unload_word_channel;
     logic         unload_word_swap;
-    logic [63:0]  unload_even_word;
-    logic [63:0]  unload_odd_word;
     logic [127:0] unload_beat;
 
     // Register the word selection beside the output stage
@@ -466,20 +553,16 @@ module gyeongju_pme #(
     end
 
     always_ff @(posedge clk) begin
-        unload_word_channel <= unload_channel;
         unload_word_swap <= unload_swap;
     end
 
-    // Take the beat's words from the read path of lane 1, word {n, 0} low
-    always_comb begin
-        unload_even_word = unload_word_channel ? even_word_1 : even_word_0;
-        unload_odd_word = unload_word_channel ? odd_word_1 : odd_word_0;
-        unload_beat = unload_word_swap ? {unload_even_word, unload_odd_word} : {unload_odd_word, unload_even_word};
-    end
+    // Take the beat's words from lane 1's feed, word {n, 0} low
+    assign unload_beat = unload_word_swap ? {lane_1_even_word, lane_1_odd_word} : {lane_1_odd_word, lane_1_even_word};
 
     pme_pot_out u_pot_out (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .word_valid(unload_word_valid),
         .word_data(unload_beat),
         .exponent(exponent),
@@ -487,59 +570,6 @@ module gyeongju_pme #(
         .pot_out_data(pot_out_data),
         .pot_out_exp(pot_out_exp)
     );
-
-    // Lane control broadcast
-
-    typedef struct packed {
-        logic       valid;
-        logic [1:0] operation;
-        logic       even_channel;
-        logic       odd_channel;
-        logic       top_is_odd;
-        logic       in_word;
-        logic       halve;
-        logic [2:0] twiddle_index;
-        logic       spectral_parity;
-        logic       spectral_second;
-        logic       spectral_cross;
-        logic       spectral_swap;
-    } lane_control_t;
-
-    lane_control_t lane_0_control;
-    lane_control_t lane_1_control;
-
-    // Register one copy of the control beside each lane
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            lane_0_control.valid <= 1'b0;
-            lane_1_control.valid <= 1'b0;
-        end else begin
-            lane_0_control.valid <= control_valid;
-            lane_1_control.valid <= control_valid;
-        end
-        lane_0_control.operation <= operation;
-        lane_0_control.even_channel <= even_channel;
-        lane_0_control.odd_channel <= odd_channel;
-        lane_0_control.top_is_odd <= top_is_odd;
-        lane_0_control.in_word <= in_word;
-        lane_0_control.halve <= halve;
-        lane_0_control.twiddle_index <= twiddle_index_0;
-        lane_0_control.spectral_parity <= spectral_parity;
-        lane_0_control.spectral_second <= spectral_second;
-        lane_0_control.spectral_cross <= spectral_cross;
-        lane_0_control.spectral_swap <= 1'b0;
-        lane_1_control.operation <= operation;
-        lane_1_control.even_channel <= even_channel;
-        lane_1_control.odd_channel <= odd_channel;
-        lane_1_control.top_is_odd <= top_is_odd;
-        lane_1_control.in_word <= in_word;
-        lane_1_control.halve <= halve;
-        lane_1_control.twiddle_index <= twiddle_index_1;
-        lane_1_control.spectral_parity <= spectral_parity;
-        lane_1_control.spectral_second <= spectral_second;
-        lane_1_control.spectral_cross <= spectral_cross;
-        lane_1_control.spectral_swap <= spectral_swap;
-    end
 
     // Lanes
 
@@ -557,14 +587,10 @@ module gyeongju_pme #(
             .clk(clk),
             .rst(rst),
             .scan_en(scan_en),
-            .even_word_0(even_word_0),
-            .even_word_1(even_word_1),
-            .odd_word_0(odd_word_0),
-            .odd_word_1(odd_word_1),
+            .even_word(lane_0_even_word),
+            .odd_word(lane_0_odd_word),
             .control_valid(lane_0_control.valid),
             .operation(lane_0_control.operation),
-            .even_channel(lane_0_control.even_channel),
-            .odd_channel(lane_0_control.odd_channel),
             .top_is_odd(lane_0_control.top_is_odd),
             .in_word(lane_0_control.in_word),
             .halve(lane_0_control.halve),
@@ -586,14 +612,10 @@ module gyeongju_pme #(
             .clk(clk),
             .rst(rst),
             .scan_en(scan_en),
-            .even_word_0(even_word_0),
-            .even_word_1(even_word_1),
-            .odd_word_0(odd_word_0),
-            .odd_word_1(odd_word_1),
+            .even_word(lane_1_even_word),
+            .odd_word(lane_1_odd_word),
             .control_valid(lane_1_control.valid),
             .operation(lane_1_control.operation),
-            .even_channel(lane_1_control.even_channel),
-            .odd_channel(lane_1_control.odd_channel),
             .top_is_odd(lane_1_control.top_is_odd),
             .in_word(lane_1_control.in_word),
             .halve(lane_1_control.halve),
@@ -623,16 +645,12 @@ module gyeongju_pme #(
         // result waits one cycle and the two are written together.
 
         logic          pair_second;
-        logic [63:0]   pair_even_word_0;
-        logic [63:0]   pair_even_word_1;
-        logic [63:0]   pair_odd_word_0;
-        logic [63:0]   pair_odd_word_1;
+        logic [63:0]   pair_even_word;
+        logic [63:0]   pair_odd_word;
         lane_control_t pair_control;
         lane_control_t single_control;
-        logic [63:0]   single_even_word_0;
-        logic [63:0]   single_even_word_1;
-        logic [63:0]   single_odd_word_0;
-        logic [63:0]   single_odd_word_1;
+        logic [63:0]   single_even_word;
+        logic [63:0]   single_odd_word;
         logic [31:0]   first_low;
         logic [31:0]   first_high;
 
@@ -646,10 +664,8 @@ module gyeongju_pme #(
 
         // Hold the pair with its halves exchanged, and lane 1's control
         always_ff @(posedge clk) begin
-            pair_even_word_0 <= {even_word_0[31:0], even_word_0[63:32]};
-            pair_even_word_1 <= {even_word_1[31:0], even_word_1[63:32]};
-            pair_odd_word_0 <= {odd_word_0[31:0], odd_word_0[63:32]};
-            pair_odd_word_1 <= {odd_word_1[31:0], odd_word_1[63:32]};
+            pair_even_word <= {lane_1_even_word[31:0], lane_1_even_word[63:32]};
+            pair_odd_word <= {lane_1_odd_word[31:0], lane_1_odd_word[63:32]};
             pair_control <= lane_1_control;
         end
 
@@ -657,16 +673,12 @@ module gyeongju_pme #(
             if (pair_second) begin
                 single_control = pair_control;
                 single_control.valid = 1'b1;
-                single_even_word_0 = pair_even_word_0;
-                single_even_word_1 = pair_even_word_1;
-                single_odd_word_0 = pair_odd_word_0;
-                single_odd_word_1 = pair_odd_word_1;
+                single_even_word = pair_even_word;
+                single_odd_word = pair_odd_word;
             end else begin
                 single_control = lane_0_control;
-                single_even_word_0 = even_word_0;
-                single_even_word_1 = even_word_1;
-                single_odd_word_0 = odd_word_0;
-                single_odd_word_1 = odd_word_1;
+                single_even_word = lane_0_even_word;
+                single_odd_word = lane_0_odd_word;
             end
         end
 
@@ -676,14 +688,10 @@ module gyeongju_pme #(
             .clk(clk),
             .rst(rst),
             .scan_en(scan_en),
-            .even_word_0(single_even_word_0),
-            .even_word_1(single_even_word_1),
-            .odd_word_0(single_odd_word_0),
-            .odd_word_1(single_odd_word_1),
+            .even_word(single_even_word),
+            .odd_word(single_odd_word),
             .control_valid(single_control.valid),
             .operation(single_control.operation),
-            .even_channel(single_control.even_channel),
-            .odd_channel(single_control.odd_channel),
             .top_is_odd(single_control.top_is_odd),
             .in_word(single_control.in_word),
             .halve(single_control.halve),

@@ -38,11 +38,13 @@ module pme_addr_gen #(
     output logic [7:0]      table_address,
     output logic [1:0]      table_slot,
 
+    // channel selection, two cycles ahead of the lane input registers
+    output logic            feed_even_channel,
+    output logic            feed_odd_channel,
+
     // lane control, one cycle ahead of the lane input registers
     output logic            control_valid,
     output logic [1:0]      operation,
-    output logic            even_channel,
-    output logic            odd_channel,
     output logic            top_is_odd,
     output logic            in_word,
     output logic [2:0]      twiddle_index_0,
@@ -54,7 +56,6 @@ module pme_addr_gen #(
 
     // unload word selection, one cycle ahead of the unload register
     output logic            unload_valid,
-    output logic            unload_channel,
     output logic            unload_swap
 );
 
@@ -517,8 +518,31 @@ module pme_addr_gen #(
         end
     end
 
+    // Select the channel of each parity a cycle early for the lane feeds
+    // An unload read is never in the same cycle as a lane read, so the unload
+    // takes its words through the same selection.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [CONTROL_FIELDS-1:0] early_control;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign early_control = control_delay[CONTROL_DELAY - 2];
+    assign feed_even_channel = unload_valid_delay[CONTROL_DELAY - 2] ? early_control[1] : early_control[15];
+    assign feed_odd_channel = unload_valid_delay[CONTROL_DELAY - 2] ? early_control[1] : early_control[14];
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert (!(control_valid_delay[0] && unload_valid_delay[0]))
+                else $error("an unload read and a lane read in one cycle");
+        end
+    end
+
     assign control_valid = control_valid_delay[CONTROL_DELAY - 1];
     assign unload_valid = unload_valid_delay[CONTROL_DELAY - 1];
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic even_channel;
+    logic odd_channel;
+    logic unload_channel;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     assign {
         operation,
         even_channel,

@@ -26,7 +26,7 @@ module pme_bank_channel #(
     input  logic [63:0]     load_even_word,
     input  logic [63:0]     load_odd_word,
 
-    // words read, two cycles after the read address
+    // words captured, two cycles after the read address
     output logic [63:0]     even_word,
     output logic [63:0]     odd_word
 );
@@ -155,9 +155,8 @@ module pme_bank_channel #(
         read_capture <= read_data;
     end
 
-    always_ff @(posedge clk) begin
-        even_word <= capture_upper[0] ? read_capture[2] : read_capture[0];
-        odd_word <= capture_upper[1] ? read_capture[3] : read_capture[1];
-    end
+    // Select the word of each parity for the lane feeds
+    assign even_word = capture_upper[0] ? read_capture[2] : read_capture[0];
+    assign odd_word = capture_upper[1] ? read_capture[3] : read_capture[1];
 
 endmodule

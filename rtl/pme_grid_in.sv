@@ -3,6 +3,7 @@
 module pme_grid_in (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_en,
     input  logic         grant,
     input  logic         grid_in_valid,
     input  logic [127:0] grid_in_data,
@@ -17,6 +18,7 @@ module pme_grid_in (
     logic       accept;
     logic [7:0] component_peak;
     logic [9:0] count;
+    logic       beat_clk;
 
     assign accept = grid_in_valid & grant;
 
@@ -52,8 +54,15 @@ module pme_grid_in (
         end
     end
 
-    // Load the index and data every cycle, because only beat_valid qualifies them
-    always_ff @(posedge clk) begin
+    // Load the index and data of accepted beats
+    pme_clock_gate u_beat_gate (
+        .clk(clk),
+        .enable(accept),
+        .scan_en(scan_en),
+        .gated_clk(beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
         beat_index <= count;
         beat_data <= grid_in_data;
     end

@@ -6,14 +6,10 @@ module pme_lane #(
     input  logic        clk,
     input  logic        rst,
     input  logic        scan_en,
-    input  logic [63:0] even_word_0,
-    input  logic [63:0] even_word_1,
-    input  logic [63:0] odd_word_0,
-    input  logic [63:0] odd_word_1,
+    input  logic [63:0] even_word,
+    input  logic [63:0] odd_word,
     input  logic        control_valid,
     input  logic [1:0]  operation,
-    input  logic        even_channel,
-    input  logic        odd_channel,
     input  logic        top_is_odd,
     input  logic        in_word,
     input  logic        halve,
@@ -75,6 +71,37 @@ module pme_lane #(
         return result;
     endfunction
 
+    // Add with a carry in, through one carry chain
+    // The carry rides in an extra low bit of both operands.
+    function automatic logic [17:0] add_carry(input logic [17:0] first, input logic [17:0] second, input logic carry);
+        logic [18:0] total;
+        total = {first, carry} + {second, carry};
+        return total[18:1];
+    endfunction
+
+    // Divide by 2 when asked and saturate, from a value that already holds the
+    // rounding bit, so that no incrementer follows the pre-adder
+    function automatic logic [15:0] saturate_rounded(input logic [17:0] value, input logic shift);
+        logic signed [17:0] number;
+        number = value;
+        if (shift) begin
+            if (number >= 18'sd65536) begin
+                return 16'h7fff;
+            end
+            if (number <= -18'sd65537) begin
+                return 16'h8000;
+            end
+            return value[16:1];
+        end
+        if (number >= 18'sd32768) begin
+            return 16'h7fff;
+        end
+        if (number <= -18'sd32769) begin
+            return 16'h8000;
+        end
+        return value[15:0];
+    endfunction
+
     // Magnitude of 8192 or more after the halving, found from the value before it
     function automatic logic at_quarter_scale(input logic [17:0] value, input logic shift);
         logic signed [17:0] number;
@@ -86,8 +113,6 @@ module pme_lane #(
     endfunction
 
     // Lane input selection
-    logic [63:0] even_word;
-    logic [63:0] odd_word;
     logic [31:0] top_point;
     logic [31:0] bottom_point;
     logic [63:0] own_word;
@@ -108,6 +133,8 @@ module pme_lane #(
     logic [MULTIPLIERS-1:0][2:0] twiddle_index_copy_3;
     logic [31:0] point_a_3;
     logic [31:0] point_b_3;
+    logic [16:0] negated_b_real_3;
+    logic [16:0] negated_b_imaginary_3;
     logic [31:0] gain_3;
     logic        clk_point_a;
     logic        clk_point_b;
@@ -198,9 +225,7 @@ module pme_lane #(
     logic        peak_next;
     logic        clk_9;
 
-    // Pick the even and odd words from their channels
-    assign even_word = even_channel ? even_word_1 : even_word_0;
-    assign odd_word = odd_channel ? odd_word_1 : odd_word_0;
+    // Order the points of the two words
     assign top_point = top_is_odd ? odd_word[32 * LANE +: 32] : even_word[32 * LANE +: 32];
     assign bottom_point = top_is_odd ? even_word[32 * LANE +: 32] : odd_word[32 * LANE +: 32];
     assign own_word = (LANE == 0) ? even_word : odd_word;
@@ -255,8 +280,11 @@ module pme_lane #(
         point_a_3 <= point_a_next;
     end
 
+    // Negate point b a stage early for the pre-adder's difference
     always_ff @(posedge clk_point_b) begin
         point_b_3 <= point_b_next;
+        negated_b_real_3 <= -{point_b_next[15], point_b_next[15:0]};
+        negated_b_imaginary_3 <= -{point_b_next[31], point_b_next[31:16]};
     end
 
     always_ff @(posedge clk_gain) begin
@@ -302,15 +330,17 @@ module pme_lane #(
     // Stage 4 pre-adder
     assign compute_3 = valid_3 & (control_3.operation != SPECTRAL | control_3.second);
 
-    assign sum_real = halve_round(widen(point_a_3[15:0]) + widen(point_b_3[15:0]), pre_shift_3);
-    assign difference_real = halve_round(widen(point_a_3[15:0]) - widen(point_b_3[15:0]), pre_shift_3);
-    assign sum_imaginary = halve_round(widen(point_a_3[31:16]) + widen(point_b_3[31:16]), pre_shift_3);
-    assign difference_imaginary = halve_round(widen(point_a_3[31:16]) - widen(point_b_3[31:16]), pre_shift_3);
+    // Add the rounding bit of a halving as the carry in
+    assign sum_real = saturate_rounded(add_carry(widen(point_a_3[15:0]), widen(point_b_3[15:0]), pre_shift_3), pre_shift_3);
+    assign difference_real = saturate_rounded(add_carry(widen(point_a_3[15:0]), {negated_b_real_3[16], negated_b_real_3}, pre_shift_3), pre_shift_3);
+    assign sum_imaginary = saturate_rounded(add_carry(widen(point_a_3[31:16]), widen(point_b_3[31:16]), pre_shift_3), pre_shift_3);
+    assign difference_imaginary = saturate_rounded(add_carry(widen(point_a_3[31:16]), {negated_b_imaginary_3[16], negated_b_imaginary_3}, pre_shift_3), pre_shift_3);
 
     // Look up the twiddle beside each multiplier
     for (genvar index = 0; index < MULTIPLIERS; index++) begin : g_twiddle
         pme_twiddle u_twiddle (
             .index(twiddle_index_copy_3[index]),
+            .conjugate(operation_copy_3[index] == INVERSE),
             .real_part(twiddle_real[index]),
             .imaginary_part(twiddle_imaginary[index])
         );
@@ -330,7 +360,7 @@ module pme_lane #(
                     rounding_next[index] = 2'b11;
                 end
                 INVERSE: begin
-                    coefficient_next[index] = (index == 0 || index == 3) ? twiddle_real[index] : -twiddle_imaginary[index];
+                    coefficient_next[index] = (index == 0 || index == 3) ? twiddle_real[index] : twiddle_imaginary[index];
                     rounding_next[index] = (index == 0 || index == 2) ? 2'b01 : 2'b00;
                 end
                 default: begin

@@ -3,6 +3,7 @@
 module pme_pot_out (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_en,
     input  logic         word_valid,
     input  logic [127:0] word_data,
     input  logic [5:0]   exponent,
@@ -12,6 +13,7 @@ module pme_pot_out (
 );
 
     logic sending;
+    logic data_clk;
 
     assign sending = word_valid & ~rst;
 
@@ -24,7 +26,16 @@ module pme_pot_out (
     end
 
     // Clear data and exponent between beats, as the consumer sees them
-    always_ff @(posedge clk) begin
+    // The gate opens for a beat, for the cycle after the last beat and in reset,
+    // so the data hold zero whenever it is closed.
+    pme_clock_gate u_data_gate (
+        .clk(clk),
+        .enable(word_valid | pot_out_valid | rst),
+        .scan_en(scan_en),
+        .gated_clk(data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
         pot_out_data <= sending ? word_data : '0;
         pot_out_exp <= sending ? exponent : '0;
     end

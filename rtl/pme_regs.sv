@@ -4,6 +4,7 @@ module pme_regs (
     input  logic         clk,
     input  logic         rst,
     input  logic         core_cfg_rst,
+    input  logic         scan_en,
 
     // Access from the control port
     input  logic         access_valid,
@@ -60,6 +61,11 @@ module pme_regs (
     logic [15:0]  dropped_count;
     logic [15:0]  grid_count;
     logic [5:0]   last_exponent;
+    logic         merge_write;
+    logic         read_load;
+    logic         access_clk;
+    logic         merge_clk;
+    logic         read_clk;
 
     // Decode the access. A register access need not wait for the table state
     // machine, which is busy then only with an access that was withdrawn.
@@ -171,13 +177,23 @@ module pme_regs (
     end
 
     // Copy the access fields
+    pme_clock_gate u_access_gate (
+        .clk(clk),
+        .enable(table_access),
+        .scan_en(scan_en),
+        .gated_clk(access_clk)
+    );
+
     always_ff @(posedge clk) begin
         if (table_access) begin
             slot_write <= access_write;
-            slot <= access_address[1:0];
-            slot_data <= access_write_data;
-            table_address <= access_address[9:2];
         end
+    end
+
+    always_ff @(posedge access_clk) begin
+        slot <= access_address[1:0];
+        slot_data <= access_write_data;
+        table_address <= access_address[9:2];
     end
 
     // Merge the new slot into the word read. Decode the slot with a case,
@@ -193,10 +209,17 @@ module pme_regs (
         endcase
     end
 
-    always_ff @(posedge clk) begin
-        if (table_state == TABLE_MERGE && slot_write) begin
-            table_write_data <= merged_word;
-        end
+    assign merge_write = table_state == TABLE_MERGE && slot_write;
+
+    pme_clock_gate u_merge_gate (
+        .clk(clk),
+        .enable(merge_write),
+        .scan_en(scan_en),
+        .gated_clk(merge_clk)
+    );
+
+    always_ff @(posedge merge_clk) begin
+        table_write_data <= merged_word;
     end
 
     assign slot_read = table_read_data[32*slot +: 32];
@@ -210,10 +233,19 @@ module pme_regs (
         end
     end
 
-    always_ff @(posedge clk) begin
+    assign read_load = register_access || (table_state == TABLE_MERGE && !withdrawn);
+
+    pme_clock_gate u_read_gate (
+        .clk(clk),
+        .enable(read_load),
+        .scan_en(scan_en),
+        .gated_clk(read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
         if (register_access) begin
             access_read_data <= access_write ? '0 : register_read;
-        end else if (table_state == TABLE_MERGE && !withdrawn) begin
+        end else begin
             access_read_data <= slot_write ? '0 : slot_read;
         end
     end

@@ -2,9 +2,9 @@
 
 # Match the registers that end each balanced stage by instance name
 # Lane registers carry their stage number as a suffix. The multipliers'
-# pipeline registers and the channel registers are named in full.
+# pipeline registers, the feed words and the channel registers are named in full.
 set stages {
-    2  {{^u_channel_\d/(even_word|odd_word)\M}}
+    2  {{^u_feed_\d/(even_word|odd_word)\M}}
     3  {{u_lane_\d/[A-Za-z_]+_3\M}}
     4  {{u_lane_\d/[A-Za-z_]+_4\M}}
     5  {{u_lane_\d/[A-Za-z_]+_5\M} {u_lane_\d/g_multiplier.*u_mult/partial_(sum|carry)\M}}
@@ -24,13 +24,21 @@ foreach library $::env(SLOW_LIBS) {
 
 # Read the routed design and its parasitics
 read_db $::env(INPUT_DB)
-set ::clock_tree_built 1
+# Keep the clocks ideal on a placed design, which has no tree yet
+set ::clock_tree_built [expr {$::env(SLOW_SPEF) ne "placement"}]
 read_sdc $::env(SDC_FILE)
-if {![file exists $::env(SLOW_SPEF)]} {
-    error "stage_slack: no parasitics ($::env(SLOW_SPEF))"
+# Estimate the wires of a placed design when asked, to judge it before routing
+if {$::env(SLOW_SPEF) eq "placement"} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    puts "stage_slack: wires estimated from placement"
+} else {
+    if {![file exists $::env(SLOW_SPEF)]} {
+        error "stage_slack: no parasitics ($::env(SLOW_SPEF))"
+    }
+    read_spef $::env(SLOW_SPEF)
+    puts "stage_slack: read $::env(SLOW_SPEF)"
 }
-read_spef $::env(SLOW_SPEF)
-puts "stage_slack: read $::env(SLOW_SPEF)"
 
 # Sort the functional data pins of the registers into stages
 # The scan inputs and enables are left out.
