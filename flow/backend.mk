@@ -16,7 +16,7 @@ PYTHON_EXE ?= python3
 export SLOW_LIBS FAST_LIBS FLOW_HOME PYTHON_EXE
 
 # Settings that every back-end stage's hash includes
-BACKEND_SETTINGS = ASAP7_USE_VT=$(ASAP7_USE_VT) NUM_CORES=$(NUM_CORES)
+BACKEND_SETTINGS = ASAP7_USE_VT=$(ASAP7_USE_VT) NUM_CORES=$(NUM_CORES) CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN)
 
 BACKEND_COMMON := flow/backend.mk flow/config.mk constraints/gyeongju_pme.func.sdc
 REPORTS := $(FLOW_DIR)/reports

@@ -10,6 +10,7 @@ GROUP_COLOURS = {
     "lane_0": 0x2060ff,
     "lane_1": 0x20c060,
     "channel": 0xffa000,
+    "feed": 0x000000,
     "staging": 0xe03030,
     "control": 0xb040e0,
     "other": 0x40c0c0,
@@ -72,7 +73,7 @@ def finish(layout, view, layers, path, width):
 def layout_picture(boxes, path):
     layout, top, view = new_view(boxes)
     layers = [add_layer(layout, top, view, "die", 0x000000, boxes["die"], fill=False)]
-    for group in ("tap", "other", "control", "staging", "channel", "lane_0", "lane_1", "macro"):
+    for group in ("tap", "other", "control", "staging", "channel", "lane_0", "lane_1", "feed", "macro"):
         if group in boxes:
             layers.append(add_layer(layout, top, view, group, GROUP_COLOURS[group], boxes[group]))
     finish(layout, view, layers, path, 1000)

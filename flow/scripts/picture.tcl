@@ -23,6 +23,7 @@ foreach inst [$block getInsts] {
         switch -glob $name {
             g_two_lanes.u_lane_0/* - g_one_lane.u_lane_0/* {set group lane_0}
             g_two_lanes.u_lane_1/* {set group lane_1}
+            u_feed_* {set group feed}
             u_channel_* {set group channel}
             u_grid_in/* - u_pot_out/* {set group staging}
             u_sequencer/* - u_addr_gen/* - u_regs/* - u_cfg_port/* - u_exponent/* - u_*reset_sync/* {set group control}

@@ -31,7 +31,7 @@ if {$::env(PLACE_STEP) eq "global"} {
     report_worst_slack -max -digits 1
 
     # Repair setup
-    repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
+    repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
     report_worst_slack -max -digits 1
     report_tns -digits 1
 
