@@ -8,15 +8,7 @@ netlist="${SCAN_NETLIST:-$flow_dir/6_final.v}"
 work=build/scan_shift
 mkdir -p "$work/cells"
 [ -f "$netlist" ] || { echo "scan: FAIL, no netlist $netlist"; exit 1; }
-
-# Make cell models for every threshold flavour from the kit's RVT models
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
-for model in "$cells"/asap7sc7p5t_*.v; do
-    name=$(basename "$model" .v)
-    for flavour in R L SL; do
-        sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_${flavour}/g" "$model" > "$work/cells/${name}_${flavour}.v"
-    done
-done
+bash scripts/asap7_cells.sh "$work/cells"
 
 # Take the chain lengths from the scan stage
 lengths=""

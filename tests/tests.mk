@@ -12,7 +12,7 @@ cases-check:
 	python3 model/gen_cases.py --check
 
 # Testbench on the RTL, with mutants, through the sign-off command
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff_function
 
@@ -54,9 +54,10 @@ signoff: eco
 lane-latency-test: lane-latency
 	@awk '/^BANK .* write / && ++writes == 5000 {sub(/cycle [0-9]+/, "cycle " $$4 + 1)} {print}' \
 		$(LATENCY_DIR)/workload.log > $(LATENCY_DIR)/late_write.log
-	@if python3 scripts/lane_latency.py $(LATENCY_DIR)/late_write.log --convolutions 3 > $(LATENCY_DIR)/late_write.out; then \
+	@if python3 scripts/lane_latency.py $(LATENCY_DIR)/late_write.log \
+		--convolutions $$(grep -c "^FIGURE turnaround_cycles" $(LATENCY_DIR)/workload.log) > $(LATENCY_DIR)/late_write.out; then \
 		echo "lane-latency-test: the script passed a late write"; exit 1; fi
-	@tail -1 $(LATENCY_DIR)/late_write.out
+	@grep "^lane_latency: FAIL, latencies" $(LATENCY_DIR)/late_write.out
 	@echo "lane-latency-test: failed as expected on a late write"
 
 # Scan shift through every chain of the final netlist, and its failure on a wrong chain length
@@ -78,4 +79,18 @@ vt-share-test:
 	@echo "vt-share-test: failed as expected on an all-SLVT layout"
 
 # The project's own checks on the final layout
-own-checks: xprop-test lane-latency-test scan-shift-test vt-share vt-share-test stage-slack clock-report
+own-checks: xprop-test lane-latency-test lane-latency-netlist-test scan-shift-test vt-share vt-share-test stage-slack clock-report
+
+# Lane latency on the bank pins in netlist simulation, and its failure when one write comes a cycle late
+LATENCY_NETLIST_DIR := build/latency_netlist
+.PHONY: lane-latency-netlist lane-latency-netlist-test
+lane-latency-netlist:
+	bash scripts/lane_latency_netlist.sh
+lane-latency-netlist-test: lane-latency-netlist
+	@awk '/^BANK .* write / && ++writes == 5000 {sub(/cycle [0-9]+/, "cycle " $$4 + 1)} {print}' \
+		$(LATENCY_NETLIST_DIR)/lane.log > $(LATENCY_NETLIST_DIR)/late_write.log
+	@if python3 scripts/lane_latency.py $(LATENCY_NETLIST_DIR)/late_write.log \
+		--convolutions $$(grep -c "^FIGURE turnaround_cycles" $(LATENCY_NETLIST_DIR)/lane.log) > $(LATENCY_NETLIST_DIR)/late_write.out; then \
+		echo "lane-latency-netlist-test: the script passed a late write"; exit 1; fi
+	@grep "^lane_latency: FAIL, latencies" $(LATENCY_NETLIST_DIR)/late_write.out
+	@echo "lane-latency-netlist-test: failed as expected on a late write"
