@@ -12,3 +12,8 @@ place_scan_fixed,uncommitted,2026-12-23,detailed placement,11.7,0.0,25.8,0,,4718
 place_scan_sizing,uncommitted,2026-12-23,detailed placement,14.2,0.0,25.7,0,,4717.4,34853,scan flops sized by repair; ideal clocks; 558 M6 nets cross the field
 route_first,uncommitted,2026-12-23,GDS,9.9,0.0,1.1,0,4,5150.2,38598,place_first database; extracted at the slow and fast corners; four M4 spacing markers where the bank stacks abut; lane stage spread 254 ps
 route_signoff,c61b436,2026-12-23,GDS and sign-off,11.8,0.0,5.7,0,0,5187.3,38922,signoff timing after the ECO; hold at FF; SIGNOFF PASS; lane stage spread 386 ps
+place_feed,uncommitted,2026-12-24,detailed placement,23.3,0.0,,,,4778.6,,lane feeds; ideal clocks; lane stage spread 261.6 ps at placement
+place_margin80,uncommitted,2026-12-24,detailed placement,73.5,0.0,,,,4779.6,,as place_feed with an 80 ps setup repair margin; spread 211.5 ps
+place_seed,uncommitted,2026-12-24,detailed placement,29.6,0.0,,,,4983.6,,product sums in stage 6 and seeded lanes; spread 281.1 ps; product sums reverted
+place_unload0,uncommitted,2026-12-24,detailed placement,85.7,0.0,,,,4761.6,,unload through lane 0's feed; both feeds in channel 1; spread 213.2 ps
+place_fence,45ed938,2026-12-24,detailed placement,82.7,0.0,,,,4783.6,,feeds fenced at the field edges; spread 167.4 ps

@@ -124,7 +124,12 @@ foreach entry $sram_pins {
     puts [format "cts: %s/clk on %s, %.1f um from its driver" \
         [[$pin getInst] getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
-repair_clock_nets
+
+# Buffer every clock wire longer than 40 um
+# The gated trees of the lane registers spread over up to 100 um, and their
+# unbuffered leaf wires reached 86 ps of clock-pin slew at the typical corner,
+# above the 60 ps allowed.
+repair_clock_nets -max_wire_length 40
 
 # Legalize the tree buffers
 detailed_placement
@@ -144,7 +149,7 @@ report_slack "constrained"
 
 # Repair setup, then hold at both corners
 repair_design -verbose
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 15 -verbose
 
 # Place the repair buffers

@@ -15,6 +15,46 @@ proc report_misses {label} {
     return [expr {$setup < 0 || $hold_slow < 0 || $hold_fast < 0 || $slew + $capacitance + $fanout > 0}]
 }
 
+# Return the pins that break their slew limit at any corner
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set pins {}
+    foreach line [split [sta::redirect_string_end] "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Return the next larger master of the same function and threshold voltage,
+# or nothing at the top of the range
+proc next_size {master} {
+    if {![regexp {^(\w+?)x(\w+)_(ASAP7_75t_\w+)$} [$master getName] -> function drive flavour]} {
+        return ""
+    }
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            if {![regexp "^${function}x(\\w+)_${flavour}\$" $name]} {
+                continue
+            }
+            if {[string match *xp* $name] || [string match *x1p* $name]} {
+                continue
+            }
+            if {[$candidate getWidth] <= [$master getWidth]} {
+                continue
+            }
+            if {$best eq "" || [$candidate getWidth] < [$best getWidth]} {
+                set best $candidate
+            }
+        }
+    }
+    return $best
+}
+
 # Read both corners
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 define_corners slow fast
@@ -105,6 +145,38 @@ global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin 5 -verbose
+
+# Upsize the drivers of nets that still break their slew limit
+# repair_design judges slew on its own model of the wire and passes some long
+# nets that fail on the extracted parasitics.
+for {set round 1} {$round <= 3} {incr round} {
+    set drivers {}
+    foreach name [slew_violators] {
+        set pin [get_pins $name]
+        if {[get_property $pin direction] ne "output"} {
+            set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        }
+        if {[llength $pin] == 1} {
+            dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    if {[dict size $drivers] == 0} {
+        break
+    }
+    set resized 0
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        set larger [next_size [$inst getMaster]]
+        if {$larger ne ""} {
+            replace_cell $name [$larger getName]
+            incr resized
+        }
+    }
+    puts "eco: slew round $round, [dict size $drivers] drivers, $resized upsized"
+    if {$resized == 0} {
+        break
+    }
+}
 
 # Lock every cell that kept its master
 # Only new and resized cells may move in legalization, so the rest of the
