@@ -47,8 +47,9 @@ endef
 settings = $(foreach name,$(1),$(name)=$($(name)))
 SYNTH_SETTINGS := $(call settings,PLATFORM DESIGN_NAME VERILOG_TOP_PARAMS CORNER ASAP7_USE_VT \
 	SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE ADDER_MAP_FILE SYNTH_ARGS ABC_AREA DONT_USE_CELLS)
-FLOORPLAN_SETTINGS := $(call settings,ASAP7_USE_VT CORE_UTILIZATION CORE_MARGIN MACRO_HALO CHANNEL_MIN_WIDTH CHANNEL_DENSITY FEED_DENSITY)
-PLACE_SETTINGS := $(call settings,ASAP7_USE_VT PLACE_DENSITY PLACE_DONT_USE PLACE_SETUP_MARGIN)
+FLOORPLAN_SETTINGS := $(call settings,ASAP7_USE_VT CORE_UTILIZATION CORE_MARGIN MACRO_HALO CHANNEL_MIN_WIDTH CHANNEL_DENSITY)
+PLACE_SETTINGS := $(call settings,ASAP7_USE_VT PLACE_DENSITY PLACE_DONT_USE MACRO_HALO FEED_DENSITY)
+DETAIL_PLACE_SETTINGS := $(PLACE_SETTINGS) $(call settings,PLACE_SETUP_MARGIN)
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SCRIPTS := flow/scripts
@@ -79,7 +80,7 @@ global_place: scan
 		PLACE_STEP=global $(OPENROAD) $(SCRIPTS)/place.tcl)
 
 place: global_place
-	$(call stage,place,5_2_place.odb,$(FLOW_DIR)/global_place.hash $(STAGE_COMMON) $(SCRIPTS)/place.tcl,$(PLACE_SETTINGS),\
+	$(call stage,place,5_2_place.odb,$(FLOW_DIR)/global_place.hash $(STAGE_COMMON) $(SCRIPTS)/place.tcl,$(DETAIL_PLACE_SETTINGS),\
 		PLACE_STEP=detail $(OPENROAD) $(SCRIPTS)/place.tcl)
 
 # Draw the placed layout and its M6 congestion after a trial global route
@@ -96,7 +97,7 @@ check-floorplan:
 ci-flow: global_place
 	$(MAKE) check-floorplan CHECK_DB=5_1_global_place.odb CHECK_LEGALIZE=1
 
-# Show that the check fails on a wrong setting and on a pin on the wrong edge
+# Show that the check fails on a wrong setting, a pin on the wrong edge and a feed out of its fence
 check-floorplan-test:
 	@echo "check-floorplan-test: top routing layer M8"
 	@if $(MAKE) -s check-floorplan CHECK_DB=$(CHECK_DB) CHECK_SETTINGS=tests/cases/flow_top_layer_m8.mk > $(FLOW_DIR)/check_m8.log 2>&1; then \
@@ -106,7 +107,11 @@ check-floorplan-test:
 	@CHECK_DB=$(CHECK_DB) CHECK_LEGALIZE=$(CHECK_LEGALIZE) CHECK_PATCH=tests/cases/flow_pin_on_north_edge.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_pin.log 2>&1 && \
 		{ echo "check-floorplan-test: the check passed a west pin on the north edge"; exit 1; } || true
 	@grep "^FAIL: every pin on its edge" $(FLOW_DIR)/check_pin.log
-	@echo "check-floorplan-test: both bad cases failed as expected"
+	@echo "check-floorplan-test: feed register moved out of its fence"
+	@CHECK_DB=$(CHECK_DB) CHECK_LEGALIZE=$(CHECK_LEGALIZE) CHECK_PATCH=tests/cases/flow_feed_outside_fence.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_feed.log 2>&1 && \
+		{ echo "check-floorplan-test: the check passed a feed register outside its fence"; exit 1; } || true
+	@grep "^FAIL: feed 0 cells in their fence" $(FLOW_DIR)/check_feed.log
+	@echo "check-floorplan-test: all three bad cases failed as expected"
 
 include flow/backend.mk
 include tests/tests.mk

@@ -4,6 +4,8 @@ Gyeongju-PME design review
 The plan was reviewed against the requirements before design work, by reviewers who
 took no part in it and worked concrete cases through it.
 A second reading of the plan against the requirements added three cases (R10 to R12).
+The lane feeds, the pre-adder carry and the staging clock gates were reviewed
+the same way once they were in the RTL, which added R13 to R16.
 Each row gives the failing case, its severity, the fix now in the specification and
 the test or run that covers it.
 
@@ -112,3 +114,36 @@ the test or run that covers it.
      - ``cfg_req`` high in the cycle after ``cfg_ack`` is a new request, and the
        control port drives its own crossing level.
      - Testbench run ``table`` (back-to-back requests).
+   * - R13
+     - Negating the second point in stage 3 puts an incrementer behind the
+       operand selection and its fanout of 72, and stage 3 fell to +82.9 ps at
+       placement, the lowest of the lane stages.
+     - medium
+     - Stage 4 subtracts as a + ~b + (1 + r), where the constant 1 + r only
+       reaches the two low bits, so neither stage holds an incrementer.
+     - Testbench runs ``workload`` and ``extremes``; stage slack table.
+   * - R14
+     - The grid-input beat gate took its enable from ``grid_in_valid``, and the
+       gate's clock pin arrives about 150 ps before the port registers' leaves,
+       so the 375 ps input budget left +42.7 ps after the clock tree instead of
+       +259.3 ps.
+     - medium
+     - The gate is enabled by the registered grant, and the beat valid flag
+       alone qualifies the data.
+     - Sign-off timing in ``func``; testbench runs ``gaps`` and ``grant_low``.
+   * - R15
+     - Without a check, a lost fence goes unnoticed, and run place_unload0 shows
+       both feeds drifting into channel 1 without fences. The Clocks section
+       also read as if every other data register were gated.
+     - low
+     - The floorplan check holds each feed's cells inside its fence, with a
+       failing case, and the Clocks section lists the registers on the free
+       clock.
+     - ``make check-floorplan-test``.
+   * - R16
+     - Lane 0's feed registered a constant spectral swap, a flop with a
+       constant input.
+     - low
+     - Lane 0's swap input is tied to 0 at the lane, so the flop has no load
+       and synthesis removes it.
+     - Structure check in sign-off.

@@ -354,7 +354,7 @@ stages whose routed worst setup slacks must lie within 90 ps of each other.
        crossing to the lane's feed, selection between channels
    * - 3
      - lane input
-     - operand order, negation of the second point
+     - operand order
    * - 4
      - pre-adder
      - forward sum and difference with halving and saturation, spectral S and D
@@ -443,7 +443,8 @@ the lane data registers, the table data path, the staging data registers and
 the data registers of the register block, each enabled only when its data
 moves, with ``scan_en`` on the test input.
 Valid, enable, state and flag flops stay on the free-running clock, and so do
-the lane feeds, which load every cycle.
+the registers that load in every cycle of a pass: the channels' read capture
+and write registers, the lane feeds and the address generator's delay lines.
 The ``cfg_clk`` registers of the control port load through enables.
 
 Resets
@@ -528,6 +529,9 @@ obstruction.
 Each channel is at least 15 um wide so that its rows get taps, and holds the
 bank channel logic and the hold buffers of the banks facing it.
 Lane 0 sits west of the field and lane 1 east of it.
+Each lane's feed is fenced in a strip along the field's edge on its lane's
+side, sized for 40% density over the field height, so that a feed's words
+cross the field in stage 2 and reach the lane in stage 3 over a few microns.
 The input staging sits at the west edge beside lane 0 and the output staging at
 the east edge beside lane 1.
 The sequencer, address generation, registers and control port sit in the strip

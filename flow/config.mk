@@ -39,21 +39,22 @@ export CORE_MARGIN = 2.16
 export MACRO_HALO = 2
 export CHANNEL_MIN_WIDTH = 15
 export CHANNEL_DENSITY = 0.5
-export FEED_DENSITY = 0.4
 
 # Placement
 # Scan flops may be resized once they are in, so only synthesis bars them.
 export PLACE_DENSITY = 0.62
 export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+export FEED_DENSITY = 0.4
 
 # Setup repair margins
-# Repair before routing aims well above zero, so that the lane stages that
-# fall short get upsized towards the rest and the routed stage slacks lie
-# closer together. Routing took about 27 ps from the global-route slack in
-# run route_signoff, hence the margin at global route. The values are in ps.
-export PLACE_SETUP_MARGIN = 80
-export CTS_SETUP_MARGIN = 40
-export ROUTE_SETUP_MARGIN = 30
+# The lane stages must end within 90 ps of each other, and the two stages
+# that cross the field (2 and 10) keep about 220 to 250 ps of slack at
+# placement. Repair therefore lifts every shorter path to about 160 ps, mostly
+# by swapping cells to LVT at the same area, and keeps that margin through the
+# tree and global routing. The values are in ps.
+export PLACE_SETUP_MARGIN = 180
+export CTS_SETUP_MARGIN = 170
+export ROUTE_SETUP_MARGIN = 160
 
 # Routing
 # M1 carries the cell pins, so signals start on M2. M8 and M9 belong to the

@@ -598,7 +598,7 @@ module gyeongju_pme #(
             .spectral_parity(lane_0_control.spectral_parity),
             .spectral_second(lane_0_control.spectral_second),
             .spectral_cross(lane_0_control.spectral_cross),
-            .spectral_swap(lane_0_control.spectral_swap),
+            .spectral_swap(1'b0),
             .gain(table_gain_delayed),
             .result_valid(result_valid_0),
             .result_low(result_low_0),

@@ -54,10 +54,14 @@ module pme_grid_in (
         end
     end
 
-    // Load the index and data of accepted beats
+    // Load the index and data while the grid is granted
+    // The enable is the registered grant rather than the accepted beat, because
+    // the gate's clock pin sits ahead of the port registers' leaves and a port
+    // on its enable would lose that difference from the input budget. The
+    // beat valid flag still qualifies the data.
     pme_clock_gate u_beat_gate (
         .clk(clk),
-        .enable(accept),
+        .enable(grant),
         .scan_en(scan_en),
         .gated_clk(beat_clk)
     );

@@ -79,6 +79,13 @@ module pme_lane #(
         return total[18:1];
     endfunction
 
+    // Subtract and add the rounding bit, through one carry chain
+    // first - second + carry is first + ~second + 1 + carry, and the constant
+    // 1 + carry only reaches the two low bits.
+    function automatic logic [17:0] subtract_carry(input logic [17:0] first, input logic [17:0] second, input logic carry);
+        return first + ~second + {16'b0, carry, ~carry};
+    endfunction
+
     // Divide by 2 when asked and saturate, from a value that already holds the
     // rounding bit, so that no incrementer follows the pre-adder
     function automatic logic [15:0] saturate_rounded(input logic [17:0] value, input logic shift);
@@ -133,8 +140,6 @@ module pme_lane #(
     logic [MULTIPLIERS-1:0][2:0] twiddle_index_copy_3;
     logic [31:0] point_a_3;
     logic [31:0] point_b_3;
-    logic [16:0] negated_b_real_3;
-    logic [16:0] negated_b_imaginary_3;
     logic [31:0] gain_3;
     logic        clk_point_a;
     logic        clk_point_b;
@@ -280,11 +285,8 @@ module pme_lane #(
         point_a_3 <= point_a_next;
     end
 
-    // Negate point b a stage early for the pre-adder's difference
     always_ff @(posedge clk_point_b) begin
         point_b_3 <= point_b_next;
-        negated_b_real_3 <= -{point_b_next[15], point_b_next[15:0]};
-        negated_b_imaginary_3 <= -{point_b_next[31], point_b_next[31:16]};
     end
 
     always_ff @(posedge clk_gain) begin
@@ -332,9 +334,9 @@ module pme_lane #(
 
     // Add the rounding bit of a halving as the carry in
     assign sum_real = saturate_rounded(add_carry(widen(point_a_3[15:0]), widen(point_b_3[15:0]), pre_shift_3), pre_shift_3);
-    assign difference_real = saturate_rounded(add_carry(widen(point_a_3[15:0]), {negated_b_real_3[16], negated_b_real_3}, pre_shift_3), pre_shift_3);
+    assign difference_real = saturate_rounded(subtract_carry(widen(point_a_3[15:0]), widen(point_b_3[15:0]), pre_shift_3), pre_shift_3);
     assign sum_imaginary = saturate_rounded(add_carry(widen(point_a_3[31:16]), widen(point_b_3[31:16]), pre_shift_3), pre_shift_3);
-    assign difference_imaginary = saturate_rounded(add_carry(widen(point_a_3[31:16]), {negated_b_imaginary_3[16], negated_b_imaginary_3}, pre_shift_3), pre_shift_3);
+    assign difference_imaginary = saturate_rounded(subtract_carry(widen(point_a_3[31:16]), widen(point_b_3[31:16]), pre_shift_3), pre_shift_3);
 
     // Look up the twiddle beside each multiplier
     for (genvar index = 0; index < MULTIPLIERS; index++) begin : g_twiddle

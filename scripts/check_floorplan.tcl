@@ -133,6 +133,47 @@ foreach {left right} {0 1 2 3 3 4} {
     check {$width >= $::env(CHANNEL_MIN_WIDTH)} [format "channel between columns %d and %d is %.2f um wide" $left $right $width]
 }
 
+# Lane feed fences
+# Each feed sits in an exclusive region along the field's edge on its lane's
+# side, west for lane 0 and east for lane 1, and every cell of the feed that
+# synthesis made is inside it.
+set field_west [lindex [lindex $bottoms 0] 1]
+set field_east [lindex [lindex $bottoms end] 2]
+set edge_gap [expr {round(($::env(MACRO_HALO) + 1.0) * [$block getDbUnitsPerMicron])}]
+foreach lane {0 1} {
+    set region [$block findRegion feed_$lane]
+    if {$region eq "NULL"} {
+        check 0 "feed $lane has a fence"
+        continue
+    }
+    check {[$region getRegionType] eq "EXCLUSIVE"} "feed $lane fence is exclusive"
+    set box [lindex [$region getBoundaries] 0]
+    if {$lane == 0} {
+        check {[$box xMax] <= $field_west && $field_west - [$box xMax] <= $edge_gap} \
+            [format "feed 0 fence ends %.2f um west of the field" [microns [expr {$field_west - [$box xMax]}]]]
+    } else {
+        check {[$box xMin] >= $field_east && [$box xMin] - $field_east <= $edge_gap} \
+            [format "feed 1 fence starts %.2f um east of the field" [microns [expr {[$box xMin] - $field_east}]]]
+    }
+    set members 0
+    set outside 0
+    foreach inst [$block getInsts] {
+        if {![string match "u_feed_$lane/_*" [$inst getName]] && ![string match "u_feed_$lane/*DFF*" [$inst getName]]} {
+            continue
+        }
+        incr members
+        # Judge the cell's centre, since a global placement is not yet legal
+        set cell [$inst getBBox]
+        set centre_x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+        set centre_y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+        if {[$inst getGroup] eq "NULL" || ([$inst getPlacementStatus] ne "NONE" &&
+            ($centre_x < [$box xMin] || $centre_x > [$box xMax] || $centre_y < [$box yMin] || $centre_y > [$box yMax]))} {
+            incr outside
+        }
+    }
+    check {$members > 0 && $outside == 0} "feed $lane cells in their fence ($outside of $members outside it)"
+}
+
 # Keep-outs
 set intruders 0
 foreach row [$block getRows] {

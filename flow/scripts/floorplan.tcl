@@ -126,40 +126,6 @@ tapcell -distance 25 \
     -endcap_master TAPCELL_ASAP7_75t_[lindex [vt_tags] 0] \
     -halo_width_x $halo -halo_width_y $halo
 
-# Fence each lane feed beside the field on its lane's side
-# Left free, the placer put both feeds in channel 1, between the channels'
-# words, and lane 0's operands then crossed the field in stage 3. Fenced at
-# the field's edge, each feed takes the whole crossing in stage 2.
-set feed_area {0.0 0.0}
-foreach inst [$block getInsts] {
-    if {[regexp {^u_feed_(\d)/} [$inst getName] -> lane]} {
-        set master [$inst getMaster]
-        lset feed_area $lane [expr {[lindex $feed_area $lane] + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    }
-}
-set feed_edges [list [expr {$field_x - $halo}] [expr {$field_x + $field_width + $halo}]]
-foreach lane {0 1} {
-    set width [expr {0.432 * ceil([lindex $feed_area $lane] / ($field_height * $::env(FEED_DENSITY)) / 0.432)}]
-    if {$lane == 0} {
-        set x_low [expr {[lindex $feed_edges 0] - $width}]
-        set x_high [lindex $feed_edges 0]
-    } else {
-        set x_low [lindex $feed_edges 1]
-        set x_high [expr {[lindex $feed_edges 1] + $width}]
-    }
-    set region [odb::dbRegion_create $block feed_$lane]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region [ord::microns_to_dbu $x_low] [ord::microns_to_dbu $core_y] \
-        [ord::microns_to_dbu $x_high] [ord::microns_to_dbu [expr {$core_y + $field_height}]]
-    set group [odb::dbGroup_create $region feed_$lane]
-    foreach inst [$block getInsts] {
-        if {[string match "u_feed_$lane/*" [$inst getName]]} {
-            $group addInst $inst
-        }
-    }
-    puts [format "feed %d: %.1f um2 of logic, fenced in x %.2f to %.2f" $lane [lindex $feed_area $lane] $x_low $x_high]
-}
-
 # Place the pins
 # Spread each group evenly over its own span of one edge, in port order.
 proc place_edge_pins {ports edge from to} {
