@@ -29,6 +29,64 @@ proc tree_root {net} {
     }
 }
 
+# Return the flops that a net reaches through combinational cells, forward
+# from an input or backward from an output
+proc port_flops {net direction {depth 0}} {
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {($direction eq "forward" && ![$iterm isInputSignal]) ||
+            ($direction eq "backward" && ![$iterm isOutputSignal])} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            lappend flops $inst
+            continue
+        }
+        if {$depth >= 12 || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net eq "NULL" || [[$other getMTerm] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {($direction eq "forward" && [$other isOutputSignal]) ||
+                ($direction eq "backward" && [$other isInputSignal])} {
+                lappend flops {*}[port_flops $other_net $direction [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $flops
+}
+
+# Return the root net of a clock net, through buffers and clock gates
+proc clock_root {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return $net
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match BUF* $master]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            return ""
+        }
+    }
+}
+
+proc clock_arrival {inst} {
+    return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
 # Read both corners
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 define_corners slow fast
@@ -138,6 +196,82 @@ detailed_placement
 # Port budgets then count from the mean arrival of the registers' clock.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Move the port registers that the tree clocks far from the others
+# The port budgets count from the mean clock arrival of the registers at the
+# ports, and each must lie within 5% of the period of it. A scan chain can end
+# on a flop whose leaf also carries an SRAM clock pin, which came 66 ps late
+# in run route_fence. Such a flop moves to the nearest ungated leaf, within
+# 80 um, whose arrival is within 15 ps of the mean.
+set port_registers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk cfg_clk scan_en}} {
+        continue
+    }
+    set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]
+    foreach inst [port_flops $net $direction] {
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {$clock_net ne "NULL" && ![string match ICG* [[$inst getMaster] getName]] &&
+            [clock_root $clock_net] eq [[$block findBTerm clk] getNet]} {
+            dict set port_registers [$inst getName] $inst
+        }
+    }
+}
+set arrivals {}
+dict for {name inst} $port_registers {
+    lappend arrivals [clock_arrival $inst]
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / max([llength $arrivals], 1)}]
+puts [format "cts: %d clk port registers, mean clock arrival %.1f ps" [dict size $port_registers] $mean]
+set leaves {}
+foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]] || [tree_root $net] ne [[$block findBTerm clk] getNet]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend leaves [list $net [clock_arrival [$iterm getInst]] [$iterm getInst]]
+            break
+        }
+    }
+}
+set moved 0
+dict for {name inst} $port_registers {
+    set arrival [clock_arrival $inst]
+    if {abs($arrival - $mean) <= 25.0} {
+        continue
+    }
+    if {[tree_root [[$inst findITerm CLK] getNet]] ne [[$block findBTerm clk] getNet]} {
+        puts [format "cts: %s at %.1f ps is behind a clock gate, left" $name $arrival]
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 80000
+    foreach leaf $leaves {
+        lassign $leaf net leaf_arrival sink
+        lassign [$sink getLocation] sink_x sink_y
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {abs($leaf_arrival - $mean) <= 15.0 && $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        puts [format "cts: %s at %.1f ps has no leaf near the mean within 80 um" $name $arrival]
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr moved
+    puts [format "cts: %s moved from %.1f ps to %s, %.1f um away" $name $arrival [$best getName] [expr {$best_distance / 1000.0}]]
+}
+if {$moved > 0} {
+    estimate_parasitics -placement
+}
 
 # Free the scan enable so that shift paths get hold repair. Its setup is
 # left out, since the enable only settles between shift and capture and
