@@ -17,3 +17,4 @@ place_margin80,uncommitted,2026-12-24,detailed placement,73.5,0.0,,,,4779.6,,as 
 place_seed,uncommitted,2026-12-24,detailed placement,29.6,0.0,,,,4983.6,,product sums in stage 6 and seeded lanes; spread 281.1 ps; product sums reverted
 place_unload0,uncommitted,2026-12-24,detailed placement,85.7,0.0,,,,4761.6,,unload through lane 0's feed; both feeds in channel 1; spread 213.2 ps
 place_fence,45ed938,2026-12-24,detailed placement,82.7,0.0,,,,4783.6,,feeds fenced at the field edges; spread 167.4 ps
+route_fence,45ed938,2026-12-24,GDS and sign-off,18.7,0.0,3.0,0,0,5201.4,38912,margins 80/40/30; lane stage spread 155.1 ps routed; SIGNOFF FAIL on port skew (66.1 ps at SS) and record
