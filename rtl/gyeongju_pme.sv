@@ -141,7 +141,6 @@ module gyeongju_pme #(
     pme_grid_in u_grid_in (
         .clk(clk),
         .rst(rst),
-        .scan_en(scan_en),
         .grant(grant),
         .grid_in_valid(grid_in_valid),
         .grid_in_data(grid_in_data),

@@ -3,7 +3,6 @@
 module pme_grid_in (
     input  logic         clk,
     input  logic         rst,
-    input  logic         scan_en,
     input  logic         grant,
     input  logic         grid_in_valid,
     input  logic [127:0] grid_in_data,
@@ -18,7 +17,6 @@ module pme_grid_in (
     logic       accept;
     logic [7:0] component_peak;
     logic [9:0] count;
-    logic       beat_clk;
 
     assign accept = grid_in_valid & grant;
 
@@ -54,19 +52,11 @@ module pme_grid_in (
         end
     end
 
-    // Load the index and data while the grid is granted
-    // The enable is the registered grant rather than the accepted beat, because
-    // the gate's clock pin sits ahead of the port registers' leaves and a port
-    // on its enable would lose that difference from the input budget. The
-    // beat valid flag still qualifies the data.
-    pme_clock_gate u_beat_gate (
-        .clk(clk),
-        .enable(grant),
-        .scan_en(scan_en),
-        .gated_clk(beat_clk)
-    );
-
-    always_ff @(posedge beat_clk) begin
+    // Load the index and data every cycle, because only beat_valid qualifies them
+    // These are port registers, and the input budget counts from the mean clock
+    // arrival of all port registers. Behind a clock gate they arrived 45 ps
+    // after that mean, so they stay on the free clock.
+    always_ff @(posedge clk) begin
         beat_index <= count;
         beat_data <= grid_in_data;
     end

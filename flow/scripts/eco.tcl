@@ -201,9 +201,12 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells added or resized"
 
-# Clear the wires of every net on a changed cell
-set rerouted 0
-foreach inst $changed {
+# Clear the wires of every net on a changed cell and on its neighbours
+# The router stopped on a pin without an access point (DRT-1231) beside a
+# changed cell in the release run, on a net that kept its old wire, so the
+# nets of every cell within 2 um of a changed cell are routed again too.
+proc clear_wires {inst} {
+    set cleared 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -212,7 +215,22 @@ foreach inst $changed {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
-            incr rerouted
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
+set rerouted 0
+set reach [ord::microns_to_dbu 2.0]
+foreach inst $changed {
+    incr rerouted [clear_wires $inst]
+    set box [$inst getBBox]
+    foreach neighbour [$block getInsts] {
+        set other [$neighbour getBBox]
+        if {[$other xMax] >= [$box xMin] - $reach && [$other xMin] <= [$box xMax] + $reach &&
+            [$other yMax] >= [$box yMin] - $reach && [$other yMin] <= [$box yMax] + $reach} {
+            incr rerouted [clear_wires $neighbour]
         }
     }
 }
@@ -221,9 +239,20 @@ puts "eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
 # Route the changed nets in detail
-detailed_route \
-    -output_drc $report_dir/eco_drc.rpt \
-    -verbose 1
+# Should the router still stop on a pin without an access point, every wire
+# is cleared, the guides are kept, and the whole block is routed again.
+if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
+    puts "eco: detailed routing stopped ($message), routing every net again"
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "eco: $cleared wires cleared"
+    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+}
 
 # Fill and connect
 set fillers {}
