@@ -75,6 +75,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Hold slews 15% under the library's limit in this session
+# The extraction here reads slews lower than sign-off's: in run route_v2 a
+# lane result crossing the field passed here and failed sign-off at 339 ps
+# against the 320 ps limit.
+set_max_transition 272 [current_design]
+
 # Free the scan enable so that shift paths keep their hold repair. Its setup
 # is left out, since the enable only settles between shift and capture.
 unset_case_analysis [get_ports scan_en]
