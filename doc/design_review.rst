@@ -128,9 +128,12 @@ the test or run that covers it.
        so the 375 ps input budget left +42.7 ps after the clock tree instead of
        +259.3 ps.
      - medium
-     - The gate is enabled by the registered grant, and the beat valid flag
-       alone qualifies the data.
-     - Sign-off timing in ``func``; testbench runs ``gaps`` and ``grant_low``.
+     - The grid input registers load every cycle on the free clock, and the
+       beat valid flag alone qualifies the data. A gate enabled by the
+       registered grant was tried first, and its registers then reached their
+       clock 45 ps after the mean of the port registers (run release_first).
+     - Sign-off timing and port skew in ``func``; testbench runs ``gaps`` and
+       ``grant_low``.
    * - R15
      - Without a check, a lost fence goes unnoticed, and run place_unload0 shows
        both feeds drifting into channel 1 without fences. The Clocks section

@@ -439,12 +439,16 @@ flag and write data are held stable in ``cfg_clk`` registers for the whole
 handshake, so the core copies them without a synchronizer.
 
 Clock gates (``ICGx1_ASAP7_75t_R`` behind ``pme_clock_gate``) sit in front of
-the lane data registers, the table data path, the staging data registers and
-the data registers of the register block, each enabled only when its data
-moves, with ``scan_en`` on the test input.
+the lane data registers, the table data path, the load and output staging
+data registers and the data registers of the register block, each enabled
+only when its data moves, with ``scan_en`` on the test input.
 Valid, enable, state and flag flops stay on the free-running clock, and so do
 the registers that load in every cycle of a pass: the channels' read capture
 and write registers, the lane feeds and the address generator's delay lines.
+The grid input registers also stay on the free clock, because they are port
+registers, and the ``grid_in_*`` budget counts from the mean clock arrival of
+all port registers; behind a gate they reached their clock 45 ps after that
+mean.
 The ``cfg_clk`` registers of the control port load through enables.
 
 Resets

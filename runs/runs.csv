@@ -18,3 +18,4 @@ place_seed,uncommitted,2026-12-24,detailed placement,29.6,0.0,,,,4983.6,,product
 place_unload0,uncommitted,2026-12-24,detailed placement,85.7,0.0,,,,4761.6,,unload through lane 0's feed; both feeds in channel 1; spread 213.2 ps
 place_fence,45ed938,2026-12-24,detailed placement,82.7,0.0,,,,4783.6,,feeds fenced at the field edges; spread 167.4 ps
 route_fence,45ed938,2026-12-24,GDS and sign-off,18.7,0.0,3.0,0,0,5201.4,38912,margins 80/40/30; lane stage spread 155.1 ps routed; SIGNOFF FAIL on port skew (66.1 ps at SS) and record
+release_first,1570a35,2026-12-24,ECO (stopped),6.2,0.0,-3.6,,,,,clean clone; margins 180/170/160; grid-input gate 45 ps late against the port mean; ECO detailed route stopped on DRT-1231
