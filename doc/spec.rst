@@ -560,9 +560,12 @@ The unload bus shares lane 1's feed.
 The load bus cannot share lane 0's write path, because a beat fills two whole
 words of one channel and lane 0 writes only half words, so it runs as a
 128-bit bus of its own to both channels.
-The placed design has 558 nets across the centre of the field, 51% of the
-tracks left by the straps and 66% of those left after the adjustment, and its
-global route had no overflow on M6.
+The placed design of the release run has 761 nets across the centre of the
+field, 69% of the tracks left by the straps and 90% of those left after the
+adjustment, and a trial global route had no overflow on M6 or any other
+layer.
+The busiest M6 rows lie along the north edge of the field, where the control
+strip's wires turn east and west.
 
 Pins
 ~~~~

@@ -25,6 +25,10 @@ xprop-test: xprop
 	@grep "^xprop: FAIL" build/xprop/no_reset.log
 	@echo "xprop-test: failed as expected with no reset"
 
+# Four-state reset test on the final netlist
+xprop-netlist:
+	bash scripts/xprop.sh $(FLOW_DIR)/6_final.v
+
 # Lane latency on the bank pins in RTL simulation
 LATENCY_DIR := build/latency
 lane-latency:
@@ -79,7 +83,7 @@ vt-share-test:
 	@echo "vt-share-test: failed as expected on an all-SLVT layout"
 
 # The project's own checks on the final layout
-own-checks: xprop-test lane-latency-test lane-latency-netlist-test scan-shift-test vt-share vt-share-test stage-slack clock-report
+own-checks: xprop-test xprop-netlist lane-latency-test lane-latency-netlist-test scan-shift-test vt-share vt-share-test stage-slack clock-report
 
 # Lane latency on the bank pins in netlist simulation, and its failure when one write comes a cycle late
 LATENCY_NETLIST_DIR := build/latency_netlist
