@@ -21,3 +21,4 @@ route_fence,45ed938,2026-12-24,GDS and sign-off,18.7,0.0,3.0,0,0,5201.4,38912,ma
 release_first,1570a35,2026-12-24,ECO (stopped),6.2,0.0,-3.6,,,,,clean clone; margins 180/170/160; grid-input gate 45 ps late against the port mean; ECO detailed route stopped on DRT-1231
 route_m180,a0ead5a,2026-12-24,ECO (stopped),2.4,0.0,9.8,0,,,,WNS and hold at global route; margins 180/170/160; routed lane stage spread 48.7 ps before the ECO; stopped for the next change
 route_v2,46dd010,2026-12-24,GDS and sign-off,37.3,0.0,6.0,0,0,5221.1,,grid input on the free clock; lane stage spread 76.0 ps; SIGNOFF FAIL on one slew, then PASS with the ECO slew margin (bb0cebd); --record
+release,8983535,2026-12-24,GDS and sign-off,37.6,0.0,5.8,0,0,5221.0,39213,make signoff in a fresh clone; RTL of 46dd010 frozen; SIGNOFF PASS; lane stage spread 63.5 ps
