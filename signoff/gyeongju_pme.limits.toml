@@ -2,8 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# planned size ceiling: twice the 48,000-cell estimate
-cells = 96000
+# planned size ceiling: twice the corrected 39,000-cell estimate
+# (48,000 was the first estimate; two lanes, the largest lane count, place
+# about 39,000 cells)
+cells = 78000
 
 [limits]
 ir_drop_pct = 2
@@ -99,3 +101,15 @@ max = 27500
 figure = "turnaround_spread_cycles"
 value = "bench_max_turnaround_cycles - bench_min_turnaround_cycles"
 max = 0
+
+# frozen outline at RTL freeze: die 217.08 x 108.54 um, 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 23563
+
+# outline twice as wide as it is tall
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01
