@@ -8,6 +8,10 @@ The lane feeds, the pre-adder carry and the staging clock gates were reviewed
 the same way once they were in the RTL, which added R13 to R16.
 Each row gives the failing case, its severity, the fix now in the specification and
 the test or run that covers it.
+Rows M25 to M100 are mutants that the sign-off's mutant check drew and the
+testbench missed, numbered as in its mutant table.
+M92 is now caught, and each of the others is given the reason why no port value
+can differ.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +154,61 @@ the test or run that covers it.
      - Lane 0's swap input is tied to 0 at the lane, so the flop has no load
        and synthesis removes it.
      - Structure check in sign-off.
+   * - M25
+     - Lane 0 also computes every spectral first word (``control_3.second``
+       stuck at 1 in ``compute_3``).
+     - none
+     - None needed. The first word then loads lane 0's stage 4 to 7 registers
+       (operands, coefficients, multiplier stages, ``product_6``,
+       ``direct_4`` to ``direct_7`` and ``sum_7``). The pair's second word
+       follows in the next cycle, as the lane asserts, and reloads each of them
+       before it is read, except ``sum_7`` and ``direct_7`` while the first
+       word is in stage 7. There they reach only ``high_next`` and so
+       ``result_high``, which no spectral bank write takes (the channels write
+       ``lane_0_low`` and ``lane_1_low``) and which the peak flag ignores in the
+       spectral pass. No bank word, exponent or port value can differ.
+     - Testbench runs ``workload`` and ``extremes`` (spectral results
+       bit-exact against the model).
+   * - M91
+     - ``unload_word_valid`` loses its core reset.
+     - none
+     - None needed. It loads ``unload_valid`` at every edge, and that is the
+       end of the address generator's unload delay line, which the core reset
+       clears at its first edge. So it is 0 from the second reset edge, and
+       ``pot_out_valid`` has its own reset until then. The core reset lasts at
+       least 16 edges, so the first edge after it sees 0 as before. Only a core
+       reset one edge long, below the specification's minimum, would show it.
+     - Testbench run ``reset_core``: core resets whose first reset edge would
+       present output beat 0, 500 and 1,023, with ``pot_out_valid`` and the
+       data checked after every edge.
+   * - M92
+     - A table write is reported complete one cycle early (``!slot_write``
+       stuck at 1 in ``completing``), so ``cfg_ack`` can come one
+       ``cfg_clk`` cycle early.
+     - low
+     - The interface bounds the acknowledge time of every access (Control
+       port), and the testbench checks each one.
+     - Every testbench run; ``make cfg-ack-bound-test``.
+   * - M93
+     - ``core_read_data`` keeps its value between handshakes.
+     - none
+     - None needed. ``cfg_rdata`` takes ``core_read_data`` only at the
+       ``cfg_clk`` edge where the port is waiting and ``acknowledge_seen`` is
+       1. The core loads ``core_read_data`` at the edge that raises
+       ``acknowledge_level``, and lowers the level only after
+       ``request_level`` has fallen at that same ``cfg_clk`` edge and crossed
+       back. So every sample sees the current access's data, and the cleared
+       value is never sampled. The control reset still clears it.
+     - Read data checked in every testbench run, and runs ``reset_cfg``,
+       ``reset_both`` and ``handshake_sweep``.
+   * - M100
+     - ``table_gain_valid`` is 1 during a core reset.
+     - none
+     - None needed. The flag only enables the clock gate of
+       ``table_capture``, ``table_gain`` and ``table_gain_delayed``, which have
+       no reset, so they load during the reset and one edge after it. The
+       lanes take a gain only with a spectral second word, by which time the
+       table pipeline has reloaded all three for that pair, as it must after
+       power-up, when they start at any value.
+     - Testbench run ``reset_core`` (core reset in the spectral pass, then a
+       full grid).

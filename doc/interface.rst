@@ -190,14 +190,98 @@ samples ``cfg_ack`` at 1.
 cycle ``cfg_rdata`` holds the read data, or 0 for a write.
 ``cfg_rdata`` is 0 in every cycle in which ``cfg_ack`` is 0.
 A ``cfg_req`` still at 1 in the cycle after ``cfg_ack`` is a new request, so a
-master can run requests back to back without lowering ``cfg_req``; the port
-starts it as soon as the previous handshake has finished, and the master holds
-it as for any other request.
+master can run requests back to back without lowering ``cfg_req``.
+The port is ready from the third rising edge of ``cfg_clk`` after
+``cfg_rst_n`` rises, and again from the third edge after the one that samples
+``cfg_ack`` at 1.
+A back-to-back request therefore starts three edges after the previous
+acknowledge is sampled, and the master holds it as for any other request.
 
-A register access takes about 6 ``cfg_clk`` cycles from the request to the
-acknowledge.
-A table access waits while the spectral pass reads the table, up to 2,068
-``clk`` cycles.
+Acknowledge time
+~~~~~~~~~~~~~~~~
+
+The acknowledge time is counted in ``cfg_clk`` cycles from the request edge to
+the edge that samples ``cfg_ack`` at 1.
+At the specified periods (``clk`` 0.937 ns, ``cfg_clk`` 4.0 ns) it stays within
+the bounds below for any phase between the two clocks.
+The testbench checks every acknowledged request against them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Fewest
+     - Most
+   * - Register, or any address from 0x400 up, read or write
+     - 5
+     - 5
+   * - Table read
+     - 5
+     - 6
+   * - Table write
+     - 6
+     - 6
+   * - Table read or write that meets the spectral pass
+     - as above
+     - 491
+   * - Table access queued behind one that a control reset cut in the spectral
+       pass
+     - as above
+     - 492
+
+The bounds follow from the crossing.
+The request level is sampled by the first ``clk`` edge after the request edge,
+a time a in (0, 0.937] ns later.
+From that edge the core raises its acknowledge level after N ``clk`` cycles:
+one for the second synchronizer flop, one to take the request and one to
+present the access, then two for a register (done, acknowledge), five for a
+table read (wait, read, merge, done, acknowledge) and six for a table write
+(wait, read, merge, write, done, acknowledge).
+So N is 5, 8 or 9, and the level rises at t = a + 0.937 N ns.
+It passes two ``cfg_clk`` flops and the port registers ``cfg_ack`` at the next
+edge, so the edge that samples ``cfg_ack`` at 1 is number floor(t / 4.0) + 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - N
+     - t (ns)
+     - Edge
+   * - register
+     - 5
+     - 4.685 to 5.622
+     - 5
+   * - table read
+     - 8
+     - 7.496 to 8.433
+     - 5 or 6
+   * - table write
+     - 9
+     - 8.433 to 9.370
+     - 6
+   * - table access that waits 2,072 cycles
+     - 2,080 or 2,081
+     - 1,948.960 to 1,950.834
+     - 491
+
+The table is busy with the spectral pass from the 12,422nd to the 14,493rd
+rising edge of ``clk`` after the edge that accepts the grid's last input beat,
+2,072 edges in all: the last 12 cycles of the last forward pass and the first
+2,060 of the spectral pass.
+A table access that reaches the table in that window waits until it ends,
+at most 2,072 ``clk`` cycles.
+A table access that a control reset cuts after the core has started it still
+finishes there, and a table access that comes after it waits up to five more
+``clk`` cycles, which adds one edge.
+
+A request held across a core reset is presented again at the third rising
+edge of ``clk`` after ``rst_n`` rises, the first at which the core is out of
+reset.
+Its acknowledge is sampled no later than the later of two edges: the request
+edge plus the bound above, and the fourth (register) or fifth (table)
+``cfg_clk`` edge after the first ``cfg_clk`` edge that follows that ``clk``
+edge.
 
 Registers
 ---------

@@ -44,15 +44,27 @@ module pme_bank_channel #(
     end
 
     // Check that no bank gets a read and a write in one cycle. Each bank
-    // takes writes of one parity only, so two writes cannot meet.
+    // takes writes of one parity only, so two writes cannot meet. The check
+    // starts once reset has been asserted, because from a random start the
+    // requests are unknown until the first reset acts.
+`ifndef SYNTHESIS
+    logic reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (!rst) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_seen && !rst) begin
             for (int bank = 0; bank < 4; bank++) begin
                 assert (!(read_hit[bank] && write_hit[bank]))
                     else $error("bank %0d of channel %0d has a read and a write in one cycle", 4 * CHANNEL + bank, CHANNEL);
             end
         end
     end
+`endif
 
     // Bank pin registers
 

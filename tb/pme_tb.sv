@@ -21,6 +21,23 @@ module pme_tb;
   localparam int REGISTER_LIMIT = 24;
   localparam int ACCESS_LIMIT = 1200;
 
+  // Acknowledge bounds in cfg_clk cycles, from the request edge to the edge that samples cfg_ack at 1
+  localparam int REGISTER_ACK = 5;
+  localparam int TABLE_READ_ACK_FEWEST = 5;
+  localparam int TABLE_READ_ACK_MOST = 6;
+  localparam int TABLE_WRITE_ACK = 6;
+  localparam int SPECTRAL_ACK_MOST = 491;
+  localparam int CUT_ACK_MOST = 492;
+  localparam int REGISTER_AFTER_CORE_RESET = 4;
+  localparam int TABLE_AFTER_CORE_RESET = 5;
+  localparam int PORT_READY_EDGE = 3;
+
+  // Edges after the one that accepts the last input beat at which the table is busy with the
+  // spectral pass. The end takes a few cycles more for a table access that a control reset cut.
+  localparam int TABLE_BUSY_FIRST = 12422;
+  localparam int TABLE_BUSY_LAST = 14493;
+  localparam int TABLE_BUSY_MARGIN = 8;
+
   // Table writes left to go out while a grid loads, about 11,500 cycles of its 13,400 before the spectral pass
   localparam int LATE_SLOTS = 300;
 
@@ -168,6 +185,7 @@ module pme_tb;
   // Reset tracking, in edges of each clock that sampled the pin low or high
   int  core_low = 0;
   int  core_high = 0;
+  int  beats_at_reset = 0;
   longint core_rise_cycle = 0;
   bit  core_monitoring = 0;
   bit  grant_seen = 0;
@@ -177,6 +195,27 @@ module pme_tb;
   bit  ack_before = 0;
   int  acks_seen = 0;
   logic [31:0] last_ack_data = 0;
+  int  cfg_high = 0;
+
+  // Acknowledge timing of the request in progress
+  longint      cfg_edge = 0;
+  longint      request_edge = -1;
+  longint      request_cycle = 0;
+  bit          request_write = 0;
+  logic [11:0] request_address = 0;
+  bit          request_met_core_reset = 0;
+  real         request_core_ready_ns = -1.0;
+  longint      request_core_ready_edge = -1;
+  longint      port_ready_edge = 0;
+  bit          table_access_cut = 0;
+  bit          ack_bound_narrow = 0;
+  longint      busy_origin = -1;
+
+  // Acknowledge times seen, by kind of access
+  localparam int ACK_KINDS = 5;
+  int          ack_timed [ACK_KINDS] = '{default: 0};
+  int          ack_fewest_seen [ACK_KINDS] = '{default: 1000000};
+  int          ack_most_seen [ACK_KINDS] = '{default: 0};
 
   `include "tb/pme_tb_tasks.svh"
 
@@ -201,6 +240,7 @@ module pme_tb;
     // cfg_clk starts at a phase that differs between runs
     cfg_phase_ps = 100 + random_below(3800);
     void'($value$plusargs("cfg_phase_ps=%d", cfg_phase_ps));
+    ack_bound_narrow = $test$plusargs("cfg_ack_narrow");
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
 
     fork
@@ -231,6 +271,7 @@ module pme_tb;
     idle_beat <= {random_word(), random_word(), random_word(), random_word()};
 
     track_core_reset();
+    follow_core_reset_for_request();
     if (core_monitoring) begin
       check_grant();
       count_beats();
@@ -267,10 +308,12 @@ module pme_tb;
 
     // drop what was in flight once the outputs must be quiet
     if (core_low == 4) begin
+      beats_at_reset = out_beat;
       if (expected_grids.size() != 0 || out_beat != 0)
         note($sformatf("core reset drops %0d grid(s) in flight, output stopped at beat %0d",
                        expected_grids.size(), out_beat));
       expected_grids.delete();
+      busy_origin = -1;
       out_beat = 0;
       out_mismatches = 0;
       out_orphan = 0;
@@ -333,6 +376,7 @@ module pme_tb;
         end
         if (prod_beat == BEATS - 1) begin
           last_in_cycle = cycle;
+          busy_origin = cycle;
           grid.index = prod_case;
           grid.first_in = first_in_cycle;
           grid.last_in = cycle;
@@ -391,9 +435,9 @@ module pme_tb;
       checks++;
       if (pot_out_data != 0 || pot_out_exp != 0)
         fail($sformatf("pot_out_data %h, pot_out_exp %0d while pot_out_valid is 0", pot_out_data, pot_out_exp));
-      if (out_beat != 0 && !core_in_reset())
-        fail($sformatf("pot_out_valid fell after %0d beats of a grid", out_beat));
-      if (out_beat != 0 && core_in_reset()) begin
+      if (out_beat != 0 && !core_quiet())
+        fail($sformatf("pot_out_valid fell after %0d beats of a grid, %s", out_beat, reset_position()));
+      if (out_beat != 0 && core_quiet()) begin
         out_beat = 0;
         void'(expected_grids.pop_front());
       end
@@ -447,12 +491,19 @@ module pme_tb;
 
   // Control-side monitor
   always @(posedge cfg_clk) begin
-    if (!cfg_rst_n)
+    cfg_edge++;
+    if (!cfg_rst_n) begin
       cfg_low++;
-    else
+      cfg_high = 0;
+    end else begin
       cfg_low = 0;
+      if (cfg_high < 1000000)
+        cfg_high++;
+    end
     if (cfg_low == 4)
       cfg_monitoring = 1;
+    if (cfg_monitoring)
+      time_control_access();
 
     // HOLD is cleared by the control reset
     if (cfg_low == 1) begin
@@ -479,6 +530,141 @@ module pme_tb;
     end
     ack_before = cfg_ack;
   end
+
+  // Time every control access from its request edge. The port takes a request at an edge where
+  // cfg_req is 1, from the third edge after cfg_rst_n rises and the third after the edge that
+  // samples the previous cfg_ack at 1.
+  task automatic time_control_access();
+    if (request_edge >= 0 && request_core_ready_ns >= 0.0 && request_core_ready_edge < 0
+        && $realtime > request_core_ready_ns)
+      request_core_ready_edge = cfg_edge;
+
+    if (cfg_ack) begin
+      if (request_edge >= 0)
+        check_ack_time(int'(cfg_edge - request_edge));
+      request_edge = -1;
+      port_ready_edge = cfg_edge + PORT_READY_EDGE;
+    end
+
+    // the control reset acts from the third edge with the pin low and cuts the request
+    if (cfg_low >= 3) begin
+      if (request_edge >= 0 && request_address < 12'h400)
+        table_access_cut = 1;
+      request_edge = -1;
+    end
+
+    if (request_edge < 0 && cfg_req && cfg_low == 0 && cfg_high >= PORT_READY_EDGE && cfg_edge >= port_ready_edge) begin
+      request_edge = cfg_edge;
+      request_cycle = cycle;
+      request_write = cfg_we;
+      request_address = cfg_addr;
+      request_met_core_reset = 0;
+      request_core_ready_ns = -1.0;
+      request_core_ready_edge = -1;
+    end
+  endtask
+
+  // Note a core reset that meets the request, and the first edge at which the core is out of it
+  task automatic follow_core_reset_for_request();
+    if (request_edge < 0)
+      return;
+    if (core_in_reset()) begin
+      request_met_core_reset = 1;
+      request_core_ready_ns = -1.0;
+      request_core_ready_edge = -1;
+    end else if (request_met_core_reset && core_high == 3) begin
+      request_core_ready_ns = $realtime;
+    end
+  endtask
+
+  // Compare one acknowledge time with the bounds of its kind of access
+  task automatic check_ack_time(input int taken);
+    bit    table_slot;
+    bit    spectral;
+    int    kind;
+    int    fewest;
+    int    most;
+    int    after_reset;
+    int    since_ready;
+    string name;
+    string expected;
+
+    table_slot = request_address < 12'h400;
+    spectral = table_slot && busy_origin >= 0 && cycle >= busy_origin + TABLE_BUSY_FIRST
+               && request_cycle <= busy_origin + TABLE_BUSY_LAST + TABLE_BUSY_MARGIN;
+
+    if (!table_slot) begin
+      if (request_write)
+        name = $sformatf("write of %s", register_name(request_address));
+      else
+        name = $sformatf("read of %s", register_name(request_address));
+      fewest = REGISTER_ACK;
+      most = REGISTER_ACK;
+      after_reset = REGISTER_AFTER_CORE_RESET;
+      kind = 0;
+    end else if (!request_write) begin
+      name = $sformatf("table read of slot %0d", request_address);
+      fewest = TABLE_READ_ACK_FEWEST;
+      most = TABLE_READ_ACK_MOST;
+      after_reset = TABLE_AFTER_CORE_RESET;
+      kind = 1;
+    end else begin
+      name = $sformatf("table write to slot %0d", request_address);
+      fewest = TABLE_WRITE_ACK;
+      most = TABLE_WRITE_ACK;
+      after_reset = TABLE_AFTER_CORE_RESET;
+      kind = 2;
+    end
+    if (spectral) begin
+      most = table_access_cut ? CUT_ACK_MOST : SPECTRAL_ACK_MOST;
+      kind = 3;
+    end
+    if (table_slot)
+      table_access_cut = 0;
+
+    // the narrowed bound shows that the check fails
+    if (ack_bound_narrow) begin
+      most--;
+      after_reset--;
+    end
+
+    checks++;
+    if (request_met_core_reset) begin
+      kind = 4;
+      since_ready = request_core_ready_edge >= 0 ? int'(cfg_edge - request_core_ready_edge) : -1;
+      if (taken > most && !(since_ready >= 0 && since_ready <= after_reset))
+        fail($sformatf("cfg_ack of a %s held across a core reset came %0d cfg_clk cycles after the request edge, expected at most %0d, or %0d after the core left reset (%0d)",
+                       name, taken, most, after_reset, since_ready));
+    end else if (taken < fewest || taken > most) begin
+      expected = fewest == most ? $sformatf("%0d", fewest) : $sformatf("%0d to %0d", fewest, most);
+      if (spectral)
+        expected = {expected, " as it meets the spectral pass"};
+      fail($sformatf("cfg_ack of a %s came %0d cfg_clk cycles after the request edge, expected %s",
+                     name, taken, expected));
+    end
+
+    ack_timed[kind]++;
+    if (taken < ack_fewest_seen[kind])
+      ack_fewest_seen[kind] = taken;
+    if (taken > ack_most_seen[kind])
+      ack_most_seen[kind] = taken;
+  endtask
+
+  // Report the acknowledge times seen, and fail a run that timed no access
+  function automatic void report_ack_times();
+    string kinds [ACK_KINDS] = '{"register accesses", "table reads", "table writes",
+                                 "table accesses in the spectral pass", "accesses held across a core reset"};
+    int total;
+
+    total = 0;
+    for (int kind = 0; kind < ACK_KINDS; kind++) begin
+      total += ack_timed[kind];
+      if (ack_timed[kind] != 0)
+        note($sformatf("%0d %s acknowledged in %0d to %0d cfg_clk cycles", ack_timed[kind], kinds[kind],
+                       ack_fewest_seen[kind], ack_most_seen[kind]));
+    end
+    check(total != 0, "no control access was timed");
+  endfunction
 
   // Control master. It presents the requests of a batch back to back, holding cfg_req high across
   // each acknowledge. A control reset makes it drop the request, as its own logic is reset with the port.
@@ -810,13 +996,29 @@ module pme_tb;
     cfg_expect(address, expected, what, 1);
   endtask
 
+  // Send a grid and pull rst_n so that the core's first reset edge is the edge that would present
+  // output beat number beat. The grid is lost and GRIDS reads 0.
+  task automatic reset_at_output_beat(input int index, input int beat);
+    stream_grid(index, 0);
+    wait_until(last_in_cycle + TURNAROUND + beat - 4);
+    @(negedge clk);
+    note($sformatf("core reset whose first reset edge would present output beat %0d", beat));
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_clk(4);
+    check(beats_at_reset == beat, $sformatf("%0d output beats before the core's first reset edge, expected %0d",
+                                            beats_at_reset, beat));
+    table_free_cycle = 0;
+    cfg_expect(ADDR_GRIDS, 0, $sformatf("after a core reset at output beat %0d", beat));
+    wait_grant(40, $sformatf("after a core reset at output beat %0d", beat));
+  endtask
+
   // Core reset in each phase of a grid, and the grid after each one
   task automatic test_reset_core();
     longint loaded;
     int acks_before;
     logic [31:0] value;
 
-    deadline = 240000;
+    deadline = 310000;
     load_case(IMPULSE);
     load_case(FULL_SCALE);
     load_case(TWIDDLE_OVERFLOW);
@@ -871,6 +1073,10 @@ module pme_tb;
     stream_grid(FULL_SCALE, 0);
     wait_outputs();
     cfg_expect(ADDR_GRIDS, 1, "after the full_scale grid");
+
+    // the core's first reset edge is the one that would present the first, then the last beat
+    reset_at_output_beat(IMPULSE, 0);
+    reset_at_output_beat(FULL_SCALE, BEATS - 1);
 
     // mid-pass, then an access in the first cycle after the reset
     stream_grid(TWIDDLE_OVERFLOW, 0);
@@ -1244,6 +1450,7 @@ module pme_tb;
     started = 1;
     wait (test_done);
     @(negedge clk);
+    report_ack_times();
     finish_run();
   end
 
