@@ -26,11 +26,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set spef(slow) $::env(SLOW_SPEF)
 set spef(fast) $::env(FAST_SPEF)
+# Leave the parasitics unnamed, so that each set takes its corner's name. In
+# this OpenSTA release a set read with -name is not used for its corner's
+# delays, which left the wires out of every latency.
 foreach corner $corners {
     if {![file exists $spef($corner)]} {
         error "clock_report: no parasitics for corner $corner ($spef($corner))"
     }
-    read_spef -name $corner -corner $corner $spef($corner)
+    read_spef -corner $corner $spef($corner)
     puts "clock_report: read $spef($corner) for corner $corner"
 }
 

@@ -3,11 +3,11 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-netlist="${NETLIST:-build/flow/6_final.v}"
+netlist="${NETLIST:-${FLOW_DIR:-build/flow}/6_final.v}"
 work=build/latency_netlist
 [ -f "$netlist" ] || { echo "lane_latency_netlist: FAIL, no netlist $netlist"; exit 1; }
 mkdir -p "$work"
-rm -f "$work/workload.log" "$work/lane.log"
+rm -f "$work"/*.log
 
 # Make the kit's cell models
 bash scripts/asap7_cells.sh "$work/cells"
@@ -28,12 +28,15 @@ endmodule
 MODEL
 sed -i -E 's/^(\s*)altos_dff \(/\1altos_dff flop (/' "$work"/cells/asap7sc7p5t_SEQ_*.v
 
+# Write the reset monitor, whose RESET lines give the edges of each core reset
+python3 scripts/lane_latency.py --write-monitor "$work/reset_monitor.sv"
+
 # Build the testbench against the netlist
 echo "lane_latency_netlist: building pme_tb on $netlist"
 start=$SECONDS
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
         --x-initial unique --x-assign unique --top-module pme_tb -Itb --Mdir "$work/obj" \
-        "$work/altos_dff.v" "$work"/cells/*.v tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v "$netlist" tb/pme_tb.sv \
+        "$work/altos_dff.v" "$work"/cells/*.v tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v "$netlist" tb/pme_tb.sv "$work/reset_monitor.sv" \
         > "$work/build.log" 2>&1; then
     tail -20 "$work/build.log"
     echo "lane_latency_netlist: FAIL, build, see $work/build.log"
@@ -41,34 +44,30 @@ if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECI
 fi
 echo "lane_latency_netlist: built in $((SECONDS - start)) s"
 
-# Run the workload with random initial state and the bank trace
-echo "lane_latency_netlist: running the workload"
-start=$SECONDS
-status=0
-"$work/obj/Vpme_tb" +verilator+rand+reset+2 +test=workload +bank_trace +period_ns=0.937 > "$work/workload.log" || status=$?
-echo "lane_latency_netlist: ran in $((SECONDS - start)) s"
-grep -v "^BANK " "$work/workload.log" | grep -E "^\[[0-9]+\] workload: output|^workload:|^BENCH" || true
-if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS" "$work/workload.log"; then
-    echo "lane_latency_netlist: FAIL, the workload test did not pass (exit status $status)"
-    exit 1
-fi
+# Run the workload, and reset_core with its core resets, from a random initial
+# state with the bank trace
+failed=""
+for entry in workload:0 reset_core:1; do
+    run=${entry%:*}
+    resets=${entry#*:}
+    echo "lane_latency_netlist: running $run"
+    start=$SECONDS
+    status=0
+    "$work/obj/Vpme_tb" +verilator+rand+reset+2 +test=$run +bank_trace +period_ns=0.937 > "$work/$run.log" || status=$?
+    echo "lane_latency_netlist: ran $run in $((SECONDS - start)) s"
+    grep -v "^BANK " "$work/$run.log" | grep -E "^FIGURE|^$run:|^BENCH" || true
+    if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS" "$work/$run.log"; then
+        echo "lane_latency_netlist: FAIL, $run did not pass (exit status $status)"
+        failed="$failed $run"
+        continue
+    fi
 
-# Drop bank accesses made before the core reset ends. The registers start
-# from random values, so the banks can see a few accesses before the reset
-# reaches them, and none of these belong to a lane.
-if ! grep -q "workload: out of reset" "$work/workload.log"; then
-    echo "lane_latency_netlist: FAIL, no end of reset in $work/workload.log"
-    exit 1
-fi
-awk '/workload: out of reset/ {running = 1} running || !/^BANK /' "$work/workload.log" > "$work/lane.log"
-accesses=$(grep -c "^BANK " "$work/workload.log" || true)
-kept=$(grep -c "^BANK " "$work/lane.log" || true)
-echo "lane_latency_netlist: $((accesses - kept)) bank accesses during reset left out"
+    # Check every read-to-write latency
+    python3 scripts/lane_latency.py "$work/$run.log" --min-resets "$resets" || failed="$failed $run"
+done
 
-# Check every read-to-write latency
-convolutions=$(grep -c "^FIGURE turnaround_cycles" "$work/lane.log" || true)
-if [ "$convolutions" -eq 0 ]; then
-    echo "lane_latency_netlist: FAIL, no complete convolution in $work/workload.log"
+if [ -n "$failed" ]; then
+    echo "lane_latency_netlist: FAIL in$failed"
     exit 1
 fi
-python3 scripts/lane_latency.py "$work/lane.log" --convolutions "$convolutions"
+echo "lane_latency_netlist: PASS, workload and reset_core on $netlist"
