@@ -80,7 +80,7 @@ global_place: scan
 		PLACE_STEP=global $(OPENROAD) $(SCRIPTS)/place.tcl)
 
 place: global_place
-	$(call stage,place,5_2_place.odb,$(FLOW_DIR)/global_place.hash $(STAGE_COMMON) $(SCRIPTS)/place.tcl,$(DETAIL_PLACE_SETTINGS),\
+	$(call stage,place,5_2_place.odb,$(FLOW_DIR)/global_place.hash $(STAGE_COMMON) $(SCRIPTS)/place.tcl $(SCRIPTS)/spares.tcl,$(DETAIL_PLACE_SETTINGS),\
 		PLACE_STEP=detail $(OPENROAD) $(SCRIPTS)/place.tcl)
 
 # Draw the placed layout and its M6 congestion after a trial global route

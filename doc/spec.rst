@@ -513,10 +513,17 @@ Outline
 The core is twice as wide as it is tall, and its area makes the scan-inserted
 netlist's standard cells plus the nine macros fill 54% of it.
 The macros take 8 x 16.72 x 42.0 + 16.72 x 84.0 = 7,023 um2.
-At the planned 48,000 cells of about 0.1 um2 each (4,800 um2), the core is
-(4,800 + 7,023) / 0.54 = 21,900 um2, about 210 x 105 um.
-The outline is set from the first synthesis and frozen at RTL freeze; the
-current figures are in the README.
+At two lanes, the largest lane count, the frozen RTL synthesizes to 34,736
+cells with 4,349 um2 of standard-cell area, and the scan swap adds 335 um2
+(run release).
+The core is therefore (4,349 + 335 + 7,023) / 0.54 = 21,680 um2, which the
+floorplan rounds to 208.44 x 104.22 um on the row grid, in a die of
+217.08 x 108.54 um.
+Repair buffers, hold buffers and the clock tree bring the block to about
+39,000 placed cells (39,213 in run release), which is its planned size.
+An estimate of 48,000 cells made before the first synthesis is superseded by
+these figures.
+The outline was frozen at RTL freeze.
 
 Macro field
 ~~~~~~~~~~~
@@ -584,6 +591,83 @@ Each macro's M4 supply pins are strapped on M5 by a macro grid.
 The static IR drop stays within 2% on each rail with 3 mW per grid bank and
 4 mW for the table.
 The chip grid adds its own drop above M7; the block's 2% is its own share.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare gates are placed with the logic, so that a later fix can be made by
+changing metal only.
+Each group holds 12 gates with their inputs tied low by two TIELOx1 cells and
+their outputs open, and the groups are placed at the median cell of each tile
+of a region's placed logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Instances
+     - Groups
+   * - lane 0
+     - ``g_two_lanes.u_lane_0``
+     - 8, in 4 columns and 2 rows
+   * - lane 1
+     - ``g_two_lanes.u_lane_1``
+     - 8, in 4 columns and 2 rows
+   * - channel 0
+     - ``u_channel_0``
+     - 3, in one column
+   * - channel 1
+     - ``u_channel_1``
+     - 3, in one column
+   * - control strip
+     - ``u_sequencer``, ``u_addr_gen``, ``u_regs``, ``u_cfg_port``
+     - 6, in 3 columns and 2 rows
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - In the block
+   * - NAND2x1
+     - 2
+     - 56
+   * - NOR2x1
+     - 2
+     - 56
+   * - INVx2
+     - 2
+     - 56
+   * - BUFx2
+     - 1
+     - 28
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - 28 each
+   * - AO22x1, a 2:1 mux with one inverter on its select
+     - 1
+     - 28
+   * - TIELOx1
+     - 2
+     - 56
+
+The 336 gates and 56 tie cells are about 1% of the placed cells.
+The kit has no 2:1 mux cell, so AO22x1 serves as one.
+No spare is a flop, because every flop must stay on a scan chain.
+Each spare is named ``spare_REGION_GROUP_GATE`` and is marked do-not-touch, so
+repair leaves it alone.
+Sign-off needs no entry for them, since an open output has no path to time and
+a tied input no transition.
+
+Hold margin
+~~~~~~~~~~~
+
+Flat timing of a block inside a chip has read hold 4 to 6 ps worse than the
+block timed alone on this kit, so every endpoint of this block keeps at least
+10 ps of hold slack at FF after routing and the ECO.
+The flow repairs hold to 30 ps after the clock tree, 25 ps at global routing
+and 15 ps in the ECO, because detailed routing took about 9 ps of fast-corner
+hold from the global-route estimate in run release.
 
 Timing budgets
 ~~~~~~~~~~~~~~

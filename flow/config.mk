@@ -56,6 +56,17 @@ export PLACE_SETUP_MARGIN = 180
 export CTS_SETUP_MARGIN = 170
 export ROUTE_SETUP_MARGIN = 160
 
+# Hold repair margins
+# Timing the block flat inside a chip reads hold 4 to 6 ps worse than the
+# block alone, so every endpoint keeps at least 10 ps at the fast corner.
+# Detailed routing took about 9 ps of fast-corner hold from the global-route
+# estimate in run release, so the margins fall from 30 ps at the tree to
+# 25 ps at global routing and 15 ps on the extracted layout in the ECO. The
+# values are in ps.
+export CTS_HOLD_MARGIN = 30
+export ROUTE_HOLD_MARGIN = 25
+export ECO_HOLD_MARGIN = 15
+
 # Routing
 # M1 carries the cell pins, so signals start on M2. M8 and M9 belong to the
 # chip grid.

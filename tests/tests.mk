@@ -117,7 +117,7 @@ vt-share-test:
 	@echo "vt-share-test: failed as expected on an all-SLVT layout"
 
 # The project's own checks on the final layout
-own-checks: xprop-test xprop-netlist lane-latency-test lane-latency-netlist-test scan-shift-test vt-share vt-share-test stage-slack clock-report
+own-checks: xprop-test xprop-netlist lane-latency-test lane-latency-netlist-test scan-shift-test vt-share vt-share-test stage-slack clock-report netlist-latency-figures hold-classes drc-markers
 
 # Lane latency on the bank pins in netlist simulation, and the script's failure
 # on late and lost writes

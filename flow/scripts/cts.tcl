@@ -284,7 +284,7 @@ report_slack "constrained"
 # Repair setup, then hold at both corners
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
 
 # Place the repair buffers
 detailed_placement

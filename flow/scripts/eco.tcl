@@ -12,7 +12,8 @@ proc report_misses {label} {
     set fanout [regexp -all -line {VIOLATED} [sta::redirect_string_end]]
     puts [format "eco: %-10s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS slow %7.1f ps  fast %7.1f ps  slew %d  cap %d  fanout %d" \
         $label $setup $tns $hold_slow $hold_fast $slew $capacitance $fanout]
-    return [expr {$setup < 0 || $hold_slow < 0 || $hold_fast < 0 || $slew + $capacitance + $fanout > 0}]
+    set hold_margin $::env(ECO_HOLD_MARGIN)
+    return [expr {$setup < 0 || $hold_slow < $hold_margin || $hold_fast < $hold_margin || $slew + $capacitance + $fanout > 0}]
 }
 
 # Return the pins that break their slew limit at any corner
@@ -150,7 +151,7 @@ read_spef -corner fast $fast_spef
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Upsize the drivers of nets that still break their slew limit
 # repair_design judges slew on its own model of the wire and passes some long
@@ -207,12 +208,10 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells added or resized"
 
-# Clear the wires of every net on a changed cell and on its neighbours
-# The router stopped on a pin without an access point (DRT-1231) beside a
-# changed cell in the release run, on a net that kept its old wire, so the
-# nets of every cell within 2 um of a changed cell are routed again too.
+# Clear the wires of the nets on the changed cells
+# Repair has already removed the wires of the nets that it rebuilt, so the
+# count of nets to route again is taken from the nets left without a wire.
 proc clear_wires {inst} {
-    set cleared 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -221,43 +220,67 @@ proc clear_wires {inst} {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
-            incr cleared
         }
     }
-    return $cleared
 }
 
-set rerouted 0
-set reach [ord::microns_to_dbu 2.0]
-foreach inst $changed {
-    incr rerouted [clear_wires $inst]
-    set box [$inst getBBox]
-    foreach neighbour [$block getInsts] {
-        set other [$neighbour getBBox]
-        if {[$other xMax] >= [$box xMin] - $reach && [$other xMin] <= [$box xMax] + $reach &&
-            [$other yMax] >= [$box yMin] - $reach && [$other yMin] <= [$box yMax] + $reach} {
-            incr rerouted [clear_wires $neighbour]
+proc unrouted_nets {block} {
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            incr count
         }
     }
+    return $count
 }
-puts "eco: $rerouted nets to route again"
+
+foreach inst $changed {
+    clear_wires $inst
+}
+puts "eco: [unrouted_nets $block] nets to route again"
 
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
 # Route the changed nets in detail
-# Should the router still stop on a pin without an access point, every wire
-# is cleared, the guides are kept, and the whole block is routed again.
-if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
-    puts "eco: detailed routing stopped ($message), routing every net again"
-    set cleared 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
+# The router can stop on a pin without an access point (DRT-1231) beside a
+# changed cell, where a neighbour's old wire covers every access point. The
+# nets of the cells within 2 um of that pin's cell are then cleared too, and
+# the router runs again. After five such rounds every wire is cleared, the
+# guides are kept, and the whole block is routed again.
+set reach [ord::microns_to_dbu 2.0]
+for {set round 1} {1} {incr round} {
+    if {![catch {tee -variable route_output [list detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1]} message]} {
+        break
+    }
+    if {$round > 5 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_output -> blocked]} {
+        puts "eco: detailed routing stopped ($message), routing every net again"
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "eco: [unrouted_nets $block] nets to route again"
+        detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+        break
+    }
+    set blocked_inst [$block findInst [string map {\\ ""} $blocked]]
+    if {$blocked_inst eq "NULL"} {
+        error "eco: no instance $blocked for the pin without access"
+    }
+    set box [$blocked_inst getBBox]
+    set neighbours 0
+    foreach neighbour [$block getInsts] {
+        set other [$neighbour getBBox]
+        if {[$other xMax] >= [$box xMin] - $reach && [$other xMin] <= [$box xMax] + $reach &&
+            [$other yMax] >= [$box yMin] - $reach && [$other yMin] <= [$box yMax] + $reach} {
+            clear_wires $neighbour
+            incr neighbours
         }
     }
-    puts "eco: $cleared wires cleared"
-    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+    puts "eco: round $round, no access at $blocked, cleared the nets of $neighbours cells, [unrouted_nets $block] nets to route again"
 }
 
 # Fill and connect

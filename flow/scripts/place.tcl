@@ -73,6 +73,9 @@ if {$::env(PLACE_STEP) eq "global"} {
 } else {
     load_stage 5_1_global_place.odb
     set_dont_use $::env(PLACE_DONT_USE)
+
+    # Add the spare cells among the placed logic
+    source [file dirname [info script]]/spares.tcl
     estimate_parasitics -placement
 
     # Repair slew, load and fanout

@@ -67,7 +67,7 @@ estimate_parasitics -global_routing
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 legalize_and_reroute $report_dir/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 report_slack "repaired"
