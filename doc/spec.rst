@@ -717,3 +717,15 @@ document, and checks every output beat bit for bit against the model's cases.
 Every run that completes a convolution prints ``FIGURE turnaround_cycles N``,
 and runs whose input beats come back to back also print
 ``FIGURE conv_cycles N``.
+
+The gate-level runs of the testbench, and the project's lane-latency runs on
+the final netlist, are zero-delay, because the cell models carry no timing.
+They show function and cycle counts only, and timing rests on static timing
+with extracted parasitics.
+
+The Liberty models of the block must agree with flat timing of the same small
+chip, in which a register of each abutting unit sits at every port, to within
+10 ps of setup and hold slack on every port at each corner.
+That is half of the 2% of the ``clk`` period (18.7 ps) within which the
+sign-off holds a slack to its record, so a chip timed on the models stays
+inside the tolerance of the block's own record.
