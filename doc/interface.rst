@@ -418,3 +418,7 @@ Integration notes
   count with ``rst_n``.
 * Write the influence table only as described above.
 * Route ``scan_en`` low in functional mode.
+
+Clock insertion delay, the pin map, the power contract, scan chains, the hold
+margin left for flat timing, the hand-off views and the spare cells are given
+in *Gyeongju-PME integration notes*.

@@ -57,8 +57,7 @@ eco: finish
 
 # Hand-off views
 # Each Liberty view is written in a session of its own, and each mode's SDC is
-# read back against its source. The views that an integrator reads first are
-# then copied to views/ for the repository.
+# read back against its source.
 VIEW_FILES := gyeongju_pme.lef gyeongju_pme_ss.lib gyeongju_pme_ff.lib gyeongju_pme.func.sdc gyeongju_pme.shift.sdc
 VIEW_RUN := VIEWS_DIR=$(VIEWS) INPUT_DB=$(FLOW_DIR)/6_final.odb
 
@@ -75,9 +74,14 @@ views: eco
 		VIEW=slow $(VIEW_RUN) $(OPENROAD) $(SCRIPTS)/views.tcl)
 	$(call stage,views_fast,views/gyeongju_pme_ff.lib,$(FLOW_DIR)/views.hash $(SCRIPTS)/views.tcl,$(BACKEND_SETTINGS),\
 		VIEW=fast $(VIEW_RUN) $(OPENROAD) $(SCRIPTS)/views.tcl)
+
+# Copy the views that an integrator reads first into the repository. The
+# sign-off's rebuilt check compares these copies with each new build, so make
+# views never writes them.
+views-commit: views
 	@mkdir -p views
 	@for file in $(VIEW_FILES); do cp $(VIEWS)/$$file views/$$file; done
-	@echo "views: copied $(VIEW_FILES) to views/"
+	@echo "views-commit: copied $(VIEW_FILES) to views/"
 
 # Timing views against the flat block in a small chip
 # The flat run times the block's netlist and parasitics, and the model run
@@ -90,7 +94,7 @@ view_model = VIEW_CHECK_STEP=model VIEW_CHECK_CORNER=$(1) VIEW_CHECK_DIR=$(2) VI
 view_report = VIEW_CHECK_STEP=report VIEW_CHECK_DIR=$(1) VIEW_CHECK_BOUND=$(VIEW_CHECK_BOUND) $(VIEW_CHECK_RUN) \
 	tclsh scripts/view_check.tcl
 
-.PHONY: view-check view-check-test
+.PHONY: views-commit view-check view-check-test
 
 $(VIEW_CHECK_DIR)/flat_%.txt: $(VIEWS)/gyeongju_pme.v $(VIEWS)/gyeongju_pme.spef $(VIEWS)/gyeongju_pme.func.sdc scripts/view_check.tcl
 	@mkdir -p $(VIEW_CHECK_DIR)

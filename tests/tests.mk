@@ -62,7 +62,7 @@ ci: model-test cases-check function xprop-test ci-flow early
 test: ci
 
 # Everything, from a clean checkout to GDS and the full sign-off
-signoff: eco
+signoff: views
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out build/signoff
 	$(MAKE) own-checks
 
@@ -117,7 +117,7 @@ vt-share-test:
 	@echo "vt-share-test: failed as expected on an all-SLVT layout"
 
 # The project's own checks on the final layout
-own-checks: xprop-test xprop-netlist lane-latency-test lane-latency-netlist-test scan-shift-test vt-share vt-share-test stage-slack clock-report netlist-latency-figures hold-classes drc-markers
+own-checks: xprop-test xprop-netlist lane-latency-test lane-latency-netlist-test scan-shift-test vt-share vt-share-test stage-slack clock-report netlist-latency-figures hold-classes drc-markers view-check view-check-test
 
 # Lane latency on the bank pins in netlist simulation, and the script's failure
 # on late and lost writes

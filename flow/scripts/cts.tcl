@@ -189,6 +189,57 @@ foreach entry $sram_pins {
 # above the 60 ps allowed.
 repair_clock_nets -max_wire_length 40
 
+# Give a leaf whose clock pins lie far from its driver a buffer among them
+# A gated tree's last branch point can sit 30 um from its few registers, and
+# such leaves reached 78 ps of clock-pin slew at the typical corner in run
+# closure_first. Buffering every clock wire over 20 um instead delayed the
+# gated trees and left hold 258 ps short after the tree, so only these leaves
+# get a buffer, at the centroid of their clock pins.
+set split 0
+foreach net [$block getNets] {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            lappend sinks $iterm
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] == 0} {
+        continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set far 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+        incr sum_x $x
+        incr sum_y $y
+    }
+    if {$far <= [ord::microns_to_dbu 20.0]} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clksplit_$split]
+    set leaf [odb::dbNet_create $block clksplit_net_$split]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s, %d clock pins up to %.1f um from %s, buffered by clksplit_%d" \
+        [$net getName] [llength $sinks] [ord::dbu_to_microns $far] [$driver getName] $split]
+    incr split
+}
+global_connect
+puts "cts: $split far leaves buffered"
+
 # Legalize the tree buffers
 detailed_placement
 
