@@ -19,6 +19,13 @@ Run records are in `runs/`.
 
 ## Targets and results
 
+Latest: run closure (commit ae1e6b8, `runs/closure.rst`) signed the block off
+in the frozen outline with 392 spare cells, SIGNOFF PASS with setup +62.3 ps
+and hold +8.1 ps, which is still under the 10 ps hold floor of the
+specification. Its views, own checks and the release run are not yet done,
+so the table below still gives run release.
+
+
 `make signoff` in a fresh clone (run release) ended in **SIGNOFF PASS**, 29
 checks passed and none open, and the project's own checks that it runs after
 the sign-off command all passed.
