@@ -668,6 +668,12 @@ block timed alone on this kit, so every endpoint of this block keeps at least
 The flow repairs hold to 30 ps after the clock tree, 25 ps at global routing
 and 15 ps in the ECO, because detailed routing took about 9 ps of fast-corner
 hold from the global-route estimate in run release.
+The ECO then extracts its routed result and times the fast corner alone, as
+the sign-off does, and gives each endpoint still under 15 ps delay buffers on
+its own pin, up to three times.
+Its own repair times both corners in one session and judges the nets that it
+changes on estimates; in run closure that left a scan input at 8.1 ps and an
+SRAM write-data pin at 9.9 ps.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -49,3 +49,8 @@ can change an output that the interface allows:
 Survivor 92 (a table write reported complete one cycle early) changes only the
 time of ``cfg_ack``, by one ``clk`` cycle, which the interface does not bound,
 so it is listed here as a weakness of the testbench and not answered by a test.
+
+Later runs: *Gyeongju-PME interface*, section Control port, now bounds the
+acknowledge time in ``cfg_clk`` cycles, the bench checks that bound on every
+access, and the sign-off's mutant check of run closure caught 92 with it
+(*Closure in the frozen outline*).

@@ -123,8 +123,67 @@ puts "eco: parasitics fast $fast_spef"
 read_spef -corner slow $slow_spef
 read_spef -corner fast $fast_spef
 
+# Judge hold on extracted parasitics, one corner in a session
+# In run closure the resizer here left a lane's scan input, fed from
+# scan_in[0], at 8.0 ps under the 15 ps margin, and it judged the nets that it
+# changed on estimates: its last figure was 16.5 ps or more at every endpoint,
+# yet an SRAM write-data pin that read 61.9 ps before the ECO read 9.9 ps once
+# routed and extracted. This check extracts the database in a session of its
+# own, times the fast corner alone in the func mode, as sign-off times one
+# corner at a time, and lists every hold endpoint under the ECO margin (path
+# slacks in the SDC's ps, the worst slack in seconds). The scan flops' SI hold
+# check holds whatever the enable, so scan paths are judged in that mode too.
+proc hold_check {db_file label} {
+    global report_dir
+    set spef $report_dir/eco_check_$label.spef
+    set list_file $report_dir/eco_check_$label.txt
+    set script [open $report_dir/eco_check_$label.tcl w]
+    puts $script "source $::env(PLATFORM_DIR)/liberty_suppressions.tcl"
+    puts $script "foreach library {$::env(FAST_LIBS)} { read_liberty \$library }"
+    puts $script "read_db [file normalize $db_file]"
+    puts $script "define_process_corner -ext_model_index 0 X"
+    puts $script "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+    puts $script "write_spef [file normalize $spef]"
+    puts $script "read_spef [file normalize $spef]"
+    puts $script "set ::clock_tree_built 1"
+    puts $script "read_sdc [file normalize $::env(SDC_FILE)]"
+    puts $script "set out \[open [file normalize $list_file] w\]"
+    puts $script "set ends \[find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack -slack_max $::env(ECO_HOLD_MARGIN)\]"
+    puts $script "foreach end \$ends { puts \$out \"\[format %.2f \[get_property \$end slack\]\] \[get_full_name \[get_property \$end endpoint\]\]\" }"
+    puts $script "close \$out"
+    puts $script "puts \"eco_check: worst fast hold \[format %.2f \[expr {\[sta::worst_slack_scene \[sta::cmd_scene\] min\] * 1e12}\]\] ps\""
+    close $script
+    file delete -force $list_file
+    exec openroad -no_init -exit -threads $::env(NUM_CORES) $report_dir/eco_check_$label.tcl > $report_dir/eco_check_$label.log 2>@ stderr
+    if {![file exists $list_file]} {
+        error "eco: the hold check $label wrote no list, see $report_dir/eco_check_$label.log"
+    }
+    set log [open $report_dir/eco_check_$label.log]
+    set text [read $log]
+    close $log
+    if {![regexp {eco_check: worst fast hold (\S+) ps} $text -> worst]} {
+        error "eco: the hold check $label reported no worst slack"
+    }
+    set misses {}
+    set file [open $list_file]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^(\S+) (\S+)$} $line -> slack pin]} {
+            lappend misses [list $slack $pin]
+        }
+    }
+    close $file
+    puts [format "eco: check %-8s worst fast hold %6.1f ps on extracted parasitics, %d endpoints under %s ps" \
+        $label $worst [llength $misses] $::env(ECO_HOLD_MARGIN)]
+    foreach miss [lrange $misses 0 9] {
+        puts [format "eco:   %6.1f ps  %s" {*}$miss]
+    }
+    return $misses
+}
+
 # Stop here when nothing misses
-if {![report_misses "before"]} {
+set misses_before [report_misses "before"]
+set hold_misses [hold_check $input input]
+if {!$misses_before && [llength $hold_misses] == 0} {
     file copy -force $input $output
     puts "eco: nothing to repair, $output is a copy of the routed database"
     exit
@@ -237,51 +296,117 @@ proc unrouted_nets {block} {
     return $count
 }
 
-foreach inst $changed {
-    clear_wires $inst
-}
-puts "eco: [unrouted_nets $block] nets to route again"
-
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-
 # Route the changed nets in detail
 # The router can stop on a pin without an access point (DRT-1231) beside a
 # changed cell, where a neighbour's old wire covers every access point. The
 # nets of the cells within 2 um of that pin's cell are then cleared too, and
 # the router runs again. After five such rounds every wire is cleared, the
 # guides are kept, and the whole block is routed again.
-set reach [ord::microns_to_dbu 2.0]
-for {set round 1} {1} {incr round} {
-    if {![catch {tee -variable route_output [list detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1]} message]} {
-        break
-    }
-    if {$round > 5 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_output -> blocked]} {
-        puts "eco: detailed routing stopped ($message), routing every net again"
-        foreach net [$block getNets] {
-            if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+proc route_changed {} {
+    global block report_dir route_output
+    set reach [ord::microns_to_dbu 2.0]
+    for {set round 1} {1} {incr round} {
+        if {![catch {tee -variable route_output [list detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1]} message]} {
+            break
+        }
+        if {$round > 5 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_output -> blocked]} {
+            puts "eco: detailed routing stopped ($message), routing every net again"
+            foreach net [$block getNets] {
+                if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            puts "eco: [unrouted_nets $block] nets to route again"
+            detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+            break
+        }
+        set blocked_inst [$block findInst [string map {\\ ""} $blocked]]
+        if {$blocked_inst eq "NULL"} {
+            error "eco: no instance $blocked for the pin without access"
+        }
+        set box [$blocked_inst getBBox]
+        set neighbours 0
+        foreach neighbour [$block getInsts] {
+            set other [$neighbour getBBox]
+            if {[$other xMax] >= [$box xMin] - $reach && [$other xMin] <= [$box xMax] + $reach &&
+                [$other yMax] >= [$box yMin] - $reach && [$other yMin] <= [$box yMax] + $reach} {
+                clear_wires $neighbour
+                incr neighbours
             }
         }
-        puts "eco: [unrouted_nets $block] nets to route again"
-        detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+        puts "eco: round $round, no access at $blocked, cleared the nets of $neighbours cells, [unrouted_nets $block] nets to route again"
+    }
+}
+
+
+foreach inst $changed {
+    clear_wires $inst
+}
+puts "eco: [unrouted_nets $block] nets to route again"
+
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+route_changed
+
+# Patch the endpoints that the extracted check still finds under the margin
+# Each gets delay buffers on its own pin, one for each 10 ps missing (a
+# BUFx2 adds 11 to 14 ps at the fast corner), placed beside the pin and named
+# eco_hold with the number that the resizer appends; the
+# other cells stay where they are, and only the patched nets are routed again.
+# The check then runs again, up to three patches.
+set patch_cell BUFx2_ASAP7_75t_R
+set patched 0
+for {set pass 1} {1} {incr pass} {
+    write_db $report_dir/eco_pass_$pass.odb
+    set hold_misses [hold_check $report_dir/eco_pass_$pass.odb pass_$pass]
+    file delete $report_dir/eco_pass_$pass.odb
+    if {[llength $hold_misses] == 0} {
         break
     }
-    set blocked_inst [$block findInst [string map {\\ ""} $blocked]]
-    if {$blocked_inst eq "NULL"} {
-        error "eco: no instance $blocked for the pin without access"
+    if {$pass > 3} {
+        puts "eco: [llength $hold_misses] endpoints stay under the margin after three patches"
+        break
     }
-    set box [$blocked_inst getBBox]
-    set neighbours 0
-    foreach neighbour [$block getInsts] {
-        set other [$neighbour getBBox]
-        if {[$other xMax] >= [$box xMin] - $reach && [$other xMin] <= [$box xMax] + $reach &&
-            [$other yMax] >= [$box yMin] - $reach && [$other yMin] <= [$box yMax] + $reach} {
-            clear_wires $neighbour
-            incr neighbours
+    global_route -start_incremental
+    set new_cells {}
+    foreach miss $hold_misses {
+        lassign $miss slack name
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            puts "eco: no pin $name to patch, a port endpoint is left"
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set box [$iterm getBBox]
+        set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        set count [expr {int(ceil(($::env(ECO_HOLD_MARGIN) - $slack) / 10.0))}]
+        for {set i 0} {$i < $count} {incr i} {
+            incr patched
+            set buffer [insert_buffer -buffer_cell $patch_cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+                -location $location -buffer_name eco_hold -net_name eco_hold_net]
+            lappend new_cells [sta::sta_to_db_inst $buffer]
+        }
+        puts [format "eco: patch %d, %d buffers at %s (%.1f ps)" $pass $count $name $slack]
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+            $inst setPlacementStatus LOCKED
         }
     }
-    puts "eco: round $round, no access at $blocked, cleared the nets of $neighbours cells, [unrouted_nets $block] nets to route again"
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    foreach inst $new_cells {
+        clear_wires $inst
+    }
+    puts "eco: patch $pass, [llength $new_cells] buffers, [unrouted_nets $block] nets to route again"
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_patch_$pass.rpt
+    route_changed
 }
+puts "eco: $patched hold buffers patched after the extracted checks"
 
 # Fill and connect
 set fillers {}
