@@ -71,3 +71,24 @@ scheme = "other"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "in scan shift the reset synchronizers are part of the chains and the pins are held inactive"
+
+# Hand-off views, as make views-commit copies them from make views
+[[rebuilt]]
+committed = "views/gyeongju_pme.lef"
+built = "$flow/views/gyeongju_pme.lef"
+
+[[rebuilt]]
+committed = "views/gyeongju_pme_ss.lib"
+built = "$flow/views/gyeongju_pme_ss.lib"
+
+[[rebuilt]]
+committed = "views/gyeongju_pme_ff.lib"
+built = "$flow/views/gyeongju_pme_ff.lib"
+
+[[rebuilt]]
+committed = "views/gyeongju_pme.func.sdc"
+built = "$flow/views/gyeongju_pme.func.sdc"
+
+[[rebuilt]]
+committed = "views/gyeongju_pme.shift.sdc"
+built = "$flow/views/gyeongju_pme.shift.sdc"
