@@ -55,7 +55,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SCRIPTS := flow/scripts
 STAGE_COMMON := $(SCRIPTS)/common.tcl constraints/gyeongju_pme.func.sdc
 
-.PHONY: synth floorplan pdn scan global_place place picture ci-flow check-floorplan check-floorplan-test
+.PHONY: synth floorplan pdn scan global_place place picture picture-final ci-flow check-floorplan check-floorplan-test
 
 synth:
 	$(call stage,synth,1_synth.v,$(RTL) constraints/gyeongju_pme.func.sdc,$(SYNTH_SETTINGS),\
@@ -87,6 +87,11 @@ place: global_place
 picture:
 	PICTURE_DB=5_2_place.odb PICTURE_ROUTE=1 PICTURE_DUMP=$(FLOW_DIR)/picture.txt $(OPENROAD) $(SCRIPTS)/picture.tcl > $(FLOW_DIR)/picture.log
 	$(PYTHON_EXE) $(SCRIPTS)/picture.py $(FLOW_DIR)/picture.txt $(FLOW_DIR)/layout.png $(FLOW_DIR)/congestion_m6.png
+
+# Draw the final layout: cells by unit, spare gates in magenta, fill left out
+picture-final:
+	PICTURE_DB=6_final.odb PICTURE_ROUTE=0 PICTURE_DUMP=$(FLOW_DIR)/picture_final.txt $(OPENROAD) $(SCRIPTS)/picture.tcl > $(FLOW_DIR)/picture_final.log
+	$(PYTHON_EXE) $(SCRIPTS)/picture.py $(FLOW_DIR)/picture_final.txt $(FLOW_DIR)/layout_final.png
 
 # Hold a placed database to the floorplan and scan targets
 CHECK_DB ?= 5_2_place.odb

@@ -152,7 +152,8 @@ foreach bterm [$block getBTerms] {
 
 # Trace the scan chains
 # A chain runs from scan_in[n] through the SI pin of each flop to scan_out[n].
-# Buffers and inverters that hold repair put on the way are followed.
+# Buffers and inverters that hold repair put on the way are followed, up to
+# 32 in a row (run closure_hold has 9 between two flops of chain 1).
 proc single_path_cell {inst} {
     set inputs 0
     set outputs 0
@@ -178,7 +179,7 @@ proc next_flops {net depth} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI"} {
             lappend found $inst
-        } elseif {$depth < 8 && [single_path_cell $inst]} {
+        } elseif {$depth < 32 && [single_path_cell $inst]} {
             foreach other [$inst getITerms] {
                 if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
                     lappend found {*}[next_flops [$other getNet] [expr {$depth + 1}]]
@@ -194,7 +195,7 @@ proc reaches_port {net port depth} {
         return 1
     }
     foreach iterm [$net getITerms] {
-        if {$depth < 8 && [$iterm isInputSignal] && [single_path_cell [$iterm getInst]]} {
+        if {$depth < 32 && [$iterm isInputSignal] && [single_path_cell [$iterm getInst]]} {
             foreach other [[$iterm getInst] getITerms] {
                 if {[$other isOutputSignal] && [$other getNet] ne "NULL" &&
                     [reaches_port [$other getNet] $port [expr {$depth + 1}]]} {

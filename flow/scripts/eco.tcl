@@ -180,10 +180,76 @@ proc hold_check {db_file label} {
     return $misses
 }
 
+# Judge setup of the lane stages on the same parasitics, slow corner alone
+# The lane stages' routed setup slacks may spread by at most 90 ps (the
+# specification's lane stage table); they sit between about 130 and 195 ps
+# once routed. In run closure_hold detailed routing left two channel
+# write-data registers at 99 and 104 ps, each behind a mux (AO221x1) that
+# drove 17 fF at 224 ps of slew, and the spread at 94 ps. This check lists
+# each register-to-register endpoint under 110 ps at SS with the cell that
+# drives it, and the patch below gives that cell the next size. Paths from
+# ports are left out: their slack is set by the port budgets.
+set setup_floor 110
+proc setup_check {label} {
+    global report_dir setup_floor
+    set spef $report_dir/eco_check_$label.spef
+    set list_file $report_dir/eco_setup_$label.txt
+    set script [open $report_dir/eco_setup_$label.tcl w]
+    puts $script "source $::env(PLATFORM_DIR)/liberty_suppressions.tcl"
+    puts $script "foreach library {$::env(SLOW_LIBS)} { read_liberty \$library }"
+    puts $script "read_db [file normalize $::env(ECO_CHECK_DB)]"
+    puts $script "read_spef [file normalize $spef]"
+    puts $script "set ::clock_tree_built 1"
+    puts $script "read_sdc [file normalize $::env(SDC_FILE)]"
+    puts $script "set out \[open [file normalize $list_file] w\]"
+    puts $script "set ends \[find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack -slack_max $setup_floor\]"
+    puts $script "foreach end \$ends {"
+    puts $script "    if {\[get_property \[get_property \$end startpoint\] is_port\]} { continue }"
+    puts $script "    set driver \[get_property \[lindex \[get_property \$end points\] end-1\] pin\]"
+    puts $script "    puts \$out \"\[format %.2f \[get_property \$end slack\]\] \[get_full_name \[get_property \$end endpoint\]\] \[get_full_name \[get_cells -of_objects \$driver\]\]\""
+    puts $script "}"
+    puts $script "close \$out"
+    puts $script "puts \"eco_check: worst slow setup \[format %.2f \[expr {\[sta::worst_slack_scene \[sta::cmd_scene\] max\] * 1e12}\]\] ps\""
+    close $script
+    file delete -force $list_file
+    exec openroad -no_init -exit -threads $::env(NUM_CORES) $report_dir/eco_setup_$label.tcl > $report_dir/eco_setup_$label.log 2>@ stderr
+    if {![file exists $list_file]} {
+        error "eco: the setup check $label wrote no list, see $report_dir/eco_setup_$label.log"
+    }
+    set log [open $report_dir/eco_setup_$label.log]
+    set text [read $log]
+    close $log
+    if {![regexp {eco_check: worst slow setup (\S+) ps} $text -> worst]} {
+        error "eco: the setup check $label reported no worst slack"
+    }
+    set misses {}
+    set file [open $list_file]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^(\S+) (\S+) (\S+)$} $line -> slack pin driver]} {
+            lappend misses [list $slack $pin $driver]
+        }
+    }
+    close $file
+    puts [format "eco: check %-8s worst slow setup %6.1f ps on extracted parasitics, %d register endpoints under %s ps" \
+        $label $worst [llength $misses] $setup_floor]
+    foreach miss [lrange $misses 0 9] {
+        puts [format "eco:   %6.1f ps  %s <- %s" {*}$miss]
+    }
+    return $misses
+}
+
+# Both checks on one database
+proc extracted_checks {db_file label} {
+    set ::env(ECO_CHECK_DB) $db_file
+    set hold [hold_check $db_file $label]
+    set setup [setup_check $label]
+    return [list $hold $setup]
+}
+
 # Stop here when nothing misses
 set misses_before [report_misses "before"]
-set hold_misses [hold_check $input input]
-if {!$misses_before && [llength $hold_misses] == 0} {
+lassign [extracted_checks $input input] hold_misses setup_misses
+if {!$misses_before && [llength $hold_misses] == 0 && [llength $setup_misses] == 0} {
     file copy -force $input $output
     puts "eco: nothing to repair, $output is a copy of the routed database"
     exit
@@ -347,7 +413,8 @@ puts "eco: [unrouted_nets $block] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 route_changed
 
-# Patch the endpoints that the extracted check still finds under the margin
+# Patch the endpoints that the extracted checks still find under their floors
+# Each setup endpoint's driving cell takes the next size, as above.
 # Each gets delay buffers on its own pin, one for each 10 ps missing (a
 # BUFx2 adds 11 to 14 ps at the fast corner), placed beside the pin and named
 # eco_hold with the number that the resizer appends; the
@@ -355,19 +422,38 @@ route_changed
 # The check then runs again, up to three patches.
 set patch_cell BUFx2_ASAP7_75t_R
 set patched 0
+set upsized 0
 for {set pass 1} {1} {incr pass} {
     write_db $report_dir/eco_pass_$pass.odb
-    set hold_misses [hold_check $report_dir/eco_pass_$pass.odb pass_$pass]
+    lassign [extracted_checks $report_dir/eco_pass_$pass.odb pass_$pass] hold_misses setup_misses
     file delete $report_dir/eco_pass_$pass.odb
-    if {[llength $hold_misses] == 0} {
+    if {[llength $hold_misses] == 0 && [llength $setup_misses] == 0} {
         break
     }
     if {$pass > 3} {
-        puts "eco: [llength $hold_misses] endpoints stay under the margin after three patches"
+        puts "eco: [llength $hold_misses] hold and [llength $setup_misses] setup endpoints stay under their floors after three patches"
         break
     }
     global_route -start_incremental
     set new_cells {}
+    foreach miss $setup_misses {
+        lassign $miss slack name driver
+        set cell [get_cells -quiet $driver]
+        if {$cell eq ""} {
+            puts "eco: no cell $driver to upsize"
+            continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        set larger [next_size [$inst getMaster]]
+        if {[$inst findITerm CLK] ne "NULL" || [$inst isDoNotTouch] || $larger eq ""} {
+            puts [format "eco: patch %d, %s left as it is at %s (%.1f ps)" $pass [$inst getName] $name $slack]
+            continue
+        }
+        replace_cell $driver [$larger getName]
+        incr upsized
+        lappend new_cells $inst
+        puts [format "eco: patch %d, %s to %s at %s (%.1f ps)" $pass $driver [$larger getName] $name $slack]
+    }
     foreach miss $hold_misses {
         lassign $miss slack name
         set pin [get_pins -quiet $name]
@@ -402,11 +488,11 @@ for {set pass 1} {1} {incr pass} {
     foreach inst $new_cells {
         clear_wires $inst
     }
-    puts "eco: patch $pass, [llength $new_cells] buffers, [unrouted_nets $block] nets to route again"
+    puts "eco: patch $pass, [llength $new_cells] cells, [unrouted_nets $block] nets to route again"
     global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_patch_$pass.rpt
     route_changed
 }
-puts "eco: $patched hold buffers patched after the extracted checks"
+puts "eco: $patched hold buffers and $upsized upsized drivers patched after the extracted checks"
 
 # Fill and connect
 set fillers {}

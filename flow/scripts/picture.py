@@ -15,6 +15,7 @@ GROUP_COLOURS = {
     "control": 0xb040e0,
     "other": 0x40c0c0,
     "tap": 0x303030,
+    "spare": 0xff00ff,
 }
 
 TRACK_PITCH = {"M2": 0.036, "M3": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
@@ -73,7 +74,7 @@ def finish(layout, view, layers, path, width):
 def layout_picture(boxes, path):
     layout, top, view = new_view(boxes)
     layers = [add_layer(layout, top, view, "die", 0x000000, boxes["die"], fill=False)]
-    for group in ("tap", "other", "control", "staging", "channel", "lane_0", "lane_1", "feed", "macro"):
+    for group in ("tap", "other", "control", "staging", "channel", "lane_0", "lane_1", "feed", "macro", "spare"):
         if group in boxes:
             layers.append(add_layer(layout, top, view, group, GROUP_COLOURS[group], boxes[group]))
     finish(layout, view, layers, path, 1000)

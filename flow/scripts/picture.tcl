@@ -15,8 +15,12 @@ proc box_text {box} {
 # Outline and cells by unit
 puts $dump "die [box_text [$block getDieArea]]"
 puts $dump "core [box_text [$block getCoreArea]]"
+# Fill is left out, so that a routed database shows its logic
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        continue
+    }
     if {[[$inst getMaster] isBlock]} {
         set group macro
     } else {
@@ -28,6 +32,7 @@ foreach inst [$block getInsts] {
             u_grid_in/* - u_pot_out/* {set group staging}
             u_sequencer/* - u_addr_gen/* - u_regs/* - u_cfg_port/* - u_exponent/* - u_*reset_sync/* {set group control}
             TAP_* - PHY_* {set group tap}
+            spare_* {set group spare}
             default {set group other}
         }
     }

@@ -7,6 +7,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} twin_name]} {
         set twin [[ord::get_db] findMaster $twin_name]
         if {$twin ne "NULL"} {
+            # The spare gates are do-not-touch in the layout; this copy in
+            # memory swaps them too
+            $inst setDoNotTouch 0
             $inst swapMaster $twin
             incr swapped
         }
