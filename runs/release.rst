@@ -105,6 +105,12 @@ extraction)::
 It also reports 532 drivers without parasitics: the clock tree's dummy loads
 and lane outputs with no load, whose nets carry no wire.
 
+This table is not valid: the clock report of that commit did not read the
+parasitics into either corner's delays, so its insertion figures have no
+wire delay.
+The script now reads each corner's parasitics into that corner; *Release 1.0*
+gives the corrected table.
+
 Views
 -----
 

@@ -52,10 +52,21 @@ def read_rule_descriptions(paths):
             fail(f"cannot read {path}: {error}")
         names = {}
         for category in report.each_category():
-            # Some rules carry a blank name and give it only in the description
-            name = category.name().strip() or category.description.split(":")[0].strip()
+            # Some rules carry a blank name and give it only in the
+            # description; others carry the whole description as their name,
+            # with the rule's name written twice ahead of the colon
+            text = category.name().strip()
+            if " : " in text:
+                name, description = text.split(" : ", 1)
+                name = name.strip()
+                half = len(name) // 2
+                if len(name) % 2 == 0 and name[:half] == name[half:]:
+                    name = name[:half]
+            else:
+                name = text or category.description.split(":")[0].strip()
+                description = category.description.split(":", 1)[-1]
             names[category.rdb_id()] = name
-            descriptions[name] = category.description.split(":", 1)[-1].strip()
+            descriptions[name] = description.strip()
         for item in report.each_item():
             counts[names[item.category_id()]] += 1
     return descriptions, counts
