@@ -523,6 +523,10 @@ Repair buffers, hold buffers and the clock tree bring the block to about
 39,000 placed cells (39,213 in run release), which is its planned size.
 An estimate of 48,000 cells made before the first synthesis is superseded by
 these figures.
+Raising hold to the 10 ps floor at FF (section Hold margin) and the spare
+gates then took the final layout to 44,734 placed cells (run closure_final),
+7,907 of them hold buffers and 392 spare and tie cells; the outline and its
+derivation are unchanged.
 The outline was frozen at RTL freeze.
 
 Macro field

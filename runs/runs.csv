@@ -22,3 +22,7 @@ release_first,1570a35,2026-12-24,ECO (stopped),6.2,0.0,-3.6,,,,,clean clone; mar
 route_m180,a0ead5a,2026-12-24,ECO (stopped),2.4,0.0,9.8,0,,,,WNS and hold at global route; margins 180/170/160; routed lane stage spread 48.7 ps before the ECO; stopped for the next change
 route_v2,46dd010,2026-12-24,GDS and sign-off,37.3,0.0,6.0,0,0,5221.1,,grid input on the free clock; lane stage spread 76.0 ps; SIGNOFF FAIL on one slew, then PASS with the ECO slew margin (bb0cebd); --record
 release,8983535,2026-12-24,GDS and sign-off,37.6,0.0,5.8,0,0,5221.0,39213,make signoff in a fresh clone; RTL of 46dd010 frozen; SIGNOFF PASS; lane stage spread 63.5 ps
+closure_first,623ccf9,2026-12-24,GDS and sign-off,,,,0,0,,,spares placed; hold margins 30/25/15; ECO 67 cells and 119 nets; SIGNOFF FAIL on spare supplies and 78 ps clock slew at TT
+closure,6e6d864,2026-12-24,GDS and sign-off,62.3,0.0,8.1,0,0,5629.4,44730,61 far clock leaves buffered; SIGNOFF PASS with hold under the 10 ps floor; --record
+closure_hold,27d4ac6,2026-12-24,GDS and sign-off,62.3,0.0,16.8,0,0,5629.7,44734,ECO from closure with the extracted FF hold patch (4 buffers); SIGNOFF PASS; lane stage spread 93.6 ps fails
+closure_final,252e079,2026-12-24,GDS and sign-off,62.3,0.0,16.8,0,0,5629.7,44734,ECO from closure with the hold patch and 2 stage upsizes; SIGNOFF PASS; lane stage spread 70.2 ps; --record
