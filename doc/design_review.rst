@@ -222,9 +222,8 @@ with the run that closed it (*Closure in the frozen outline* and *Release
 
 * Hold: every endpoint keeps at least 10 ps at FF after routing and the ECO.
   The ECO judges hold on its own extracted result with the fast corner alone
-  and buffers each endpoint under 15 ps; the worst hold is 16.8 ps, shared by
-  an SRAM pin and a register of the register block (run closure_final; run
-  closure had 8.1 ps).
+  and buffers each endpoint under 15 ps; the worst hold is 16.8 ps, at an
+  SRAM pin (runs closure_final and release_1_0; run closure had 8.1 ps).
 * Spare cells: 336 gates and 56 tie cells in 28 groups over both lanes, both
   channels and the control strip (run closure_first on).
 * ECO locality: the ECO changed 39 cells and routed 63 nets again, and its
@@ -241,5 +240,5 @@ with the run that closed it (*Closure in the frozen outline* and *Release
   the arguments above.
 
 Open: the layout rule markers of the 16 rules that the sign-off does not
-judge (20,301 in run closure_final, placed by ``make drc-markers``) have no
+judge (20,307 in run release_1_0, placed by ``make drc-markers``) have no
 waiver, and the SRAM figures rest on typical views only.

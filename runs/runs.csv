@@ -26,3 +26,4 @@ closure_first,623ccf9,2026-12-24,GDS and sign-off,,,,0,0,,,spares placed; hold m
 closure,6e6d864,2026-12-24,GDS and sign-off,62.3,0.0,8.1,0,0,5629.4,44730,61 far clock leaves buffered; SIGNOFF PASS with hold under the 10 ps floor; --record
 closure_hold,27d4ac6,2026-12-24,GDS and sign-off,62.3,0.0,16.8,0,0,5629.7,44734,ECO from closure with the extracted FF hold patch (4 buffers); SIGNOFF PASS; lane stage spread 93.6 ps fails
 closure_final,252e079,2026-12-24,GDS and sign-off,62.3,0.0,16.8,0,0,5629.7,44734,ECO from closure with the hold patch and 2 stage upsizes; SIGNOFF PASS; lane stage spread 70.2 ps; --record
+release_1_0,3247f20,2026-12-24,GDS and sign-off,62.0,0.0,16.8,0,0,5630.1,44735,fresh clone; layout built at 166dda7; views of this build committed as 3247f20; make signoff and --release SIGNOFF PASS; lane stage spread 70.1 ps
