@@ -33,7 +33,12 @@ from 3247f20 only in ``views/``.
 
 A second fresh clone of commit 3247f20, with an empty build folder, was
 started at 20:02 to show that one ``make signoff`` at the release commit
-reproduces this build; its result is not part of this record.
+reproduces this build.
+Its databases were identical to this build's through the clock tree (same
+SHA-256 of ``5_2_place.odb`` and ``6_1_cts.odb``) and its global routing log
+matched, but its first detailed-routing pass diverged (4,187 violations at
+60% against 4,184 here), so its views need not equal the committed ones
+within the rebuilt check's bound; its result is not part of this record.
 
 Times (stage logs' end times, UTC):
 

@@ -26,7 +26,8 @@ found 0.52 ps off the working build's, and `make signoff` at 3247f20 then
 found every stage unchanged and ran the sign-off and own checks on the same
 build (*Release 1.0*, in `runs/`, gives the whole account).
 A second fresh clone of 3247f20 was started to show that one `make signoff`
-from an empty folder reproduces it; its result is not yet recorded.
+from an empty folder reproduces it; its detailed routing diverged from this
+build's (see the weaknesses below), and its result is not recorded.
 
 The documents in `doc/` are *Gyeongju-PME specification*, *Gyeongju-PME
 interface*, *Gyeongju-PME integration notes* (clocks, pins, power, scan,
@@ -130,10 +131,14 @@ Open and known weaknesses:
   leaves, and they time the func mode only.
 * The clock tree's latest insertion at SS is 511 ps against an earliest of
   266 ps (integration notes, Clocks).
-* The clean build routed differently from the working build of the same
-  inputs (run closure_final), by about 1 ps of slack at the worst paths, so
-  a committed Liberty model can miss the rebuilt check's 0.5 ps bound after a
-  rebuild; Release 1.0 therefore carries the release build's models.
+* Detailed routing at 8 threads is not repeatable: two fresh builds of the
+  same commit had identical databases through the clock tree and identical
+  global routing logs, and diverged in the first detailed-routing pass (4,184
+  against 4,187 violations at 60%). The clean build also routed differently
+  from the working build of run closure_final, by about 1 ps of slack at the
+  worst paths, so a committed Liberty model can miss the rebuilt check's
+  0.5 ps bound after a rebuild; Release 1.0 therefore carries the release
+  build's models, and a later rebuild may need `make views-commit`.
 * The repair margins lift the lane stages mostly by LVT swaps (23.5% of the
   cells are LVT), and hold repair added 7,907 buffers.
 * The static drop is fed over all M7 straps and leaves out the chip grid,
