@@ -34,9 +34,10 @@ cts: place
 		REPORT_DIR=$(REPORTS)/cts $(OPENROAD) $(SCRIPTS)/cts.tcl)
 
 route: cts
-	$(call stage,route,6_3_route.odb,$(FLOW_DIR)/cts.hash $(BACKEND_COMMON) $(SCRIPTS)/route.tcl,$(BACKEND_SETTINGS),\
-		INPUT_DB=$(FLOW_DIR)/6_1_cts.odb GLOBAL_ROUTE_DB=$(FLOW_DIR)/6_2_global_route.odb \
-		OUTPUT_DB=$(FLOW_DIR)/6_3_route.odb REPORT_DIR=$(REPORTS)/route $(OPENROAD) $(SCRIPTS)/route.tcl)
+	$(call stage,route,6_3_route.odb,$(FLOW_DIR)/cts.hash $(BACKEND_COMMON) $(SCRIPTS)/route.tcl $(SCRIPTS)/detail_route.tcl,$(BACKEND_SETTINGS),\
+		export INPUT_DB=$(FLOW_DIR)/6_1_cts.odb GLOBAL_ROUTE_DB=$(FLOW_DIR)/6_2_global_route.odb \
+		OUTPUT_DB=$(FLOW_DIR)/6_3_route.odb REPORT_DIR=$(REPORTS)/route; \
+		$(OPENROAD) $(SCRIPTS)/route.tcl && $(OPENROAD) $(SCRIPTS)/detail_route.tcl)
 
 finish: route
 	$(call stage,finish,6_4_finish.gds,$(FLOW_DIR)/route.hash $(BACKEND_COMMON) $(SCRIPTS)/finish.tcl,$(BACKEND_SETTINGS),\

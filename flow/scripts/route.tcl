@@ -1,4 +1,10 @@
-# Global and detailed routing
+# Global routing
+# Detailed routing runs in a process of its own (detail_route.tcl) that reads
+# the saved database. In this process the pin access and its incremental
+# updates during repair leave the access points in a different state from run
+# to run at 8 threads, and a detailed router run here then diverged between
+# two builds of the same commit. Read fresh from the database, the router gave
+# identical results in two runs.
 
 proc report_slack {label} {
     set setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
@@ -89,30 +95,3 @@ if {$antenna_nets > 0} {
 write_guides $report_dir/route.guide
 write_db $::env(GLOBAL_ROUTE_DB)
 puts "route: wrote $::env(GLOBAL_ROUTE_DB)"
-
-# Route in detail
-puts "route: detailed routing"
-detailed_route \
-    -output_drc $report_dir/route_drc.rpt \
-    -output_maze $report_dir/maze.log \
-    -drc_report_iter_step 5 \
-    -verbose 1
-
-# Check antennas again on the real wires
-set antenna_nets [check_antennas -report_file $report_dir/antenna_detailed.rpt]
-if {$antenna_nets > 0} {
-    error "route: $antenna_nets nets break the antenna rules after detailed routing"
-}
-
-# Count the router's remaining violations
-set violations 0
-if {[file exists $report_dir/route_drc.rpt]} {
-    set report [open $report_dir/route_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $report]]
-    close $report
-}
-puts "route: $violations detailed routing violations"
-
-# Save the routed design
-write_db $::env(OUTPUT_DB)
-puts "route: wrote $::env(OUTPUT_DB)"
