@@ -307,3 +307,47 @@ The views that stay in the build folder (``build/flow/views``):
    * - ``gyeongju_pme.spef``
      - 68,765,258
      - ``093de4348a955a453ed1daa8f5daf136910ad50cca56288fd0d994310588564f``
+
+The spreading unit's setup in the view check's test chip
+--------------------------------------------------------
+
+The view check's test chip gave the spreading unit's group -21.6 ps of setup
+slack at SS, in the flat timing and the model alike, while the sign-off's worst
+setup path, from ``grid_in_data[8]`` to ``u_grid_in/beat_peak$_SDFF_PP0_``,
+has +62.0 ps.
+The flat step of the view check was run again on this build's views at SS
+for that one port (``VIEW_CHECK_PORT='grid_in_data[8]'``, which makes
+``scripts/view_check.tcl`` report the port's paths), and set beside the
+sign-off's path in ``timing/func/SS/setup.rpt`` (times in ps):
+
+.. code-block:: text
+
+                                           sign-off   test chip   change
+   launch reference, late arrival             352.7       339.7    -13.0
+   plus input budget (max)                    375.0       375.0
+   port reached (sign-off: clk driving cell)  732.9       794.2    +61.3
+     unit register CLK to QN, 1.48 fF             -        79.5
+   port to D of beat_peak (same cells)        377.8       385.5     +7.7
+   data arrival                              1110.7      1179.7    +69.0
+   capture clock at beat_peak/CLK            1237.8      1228.1     -9.7
+   data required                             1172.7      1163.0     -9.7
+   slack                                      +62.0       -16.7    -78.7
+
+So the test chip is 78.7 ps more pessimistic on this port than the sign-off,
+and none of it lies in the views:
+
+* the unit register's clock-to-QN (79.5 ps at SS, less the 5.2 ps of the
+  port's own input) comes on top of the input budget, which the hand-off
+  constraints count as the arrival at the port itself;
+* the register drives the port with a 40 ps slew, against 15 ps behind the
+  constraints' driving cell, which slows the port's path by 7.7 ps;
+* the test chip drives ``clk`` with no driving cell, so the capture clock
+  arrives 9.7 ps earlier than in the sign-off;
+* its reference register arrives 13.0 ps earlier than the one that the
+  sign-off's constraints use, which gains back 13.0 ps.
+
+The worst port of the group, ``grid_in_data[2]`` (-21.6 ps in the test chip,
+run the same way), ends at the same register with the same required time
+(1,163.0 ps); its unit register's clock-to-QN is 89.8 ps, into 2.58 fF.
+Since the flat block and the model are timed in the same test chip, the
+check's comparison of the two is unaffected.

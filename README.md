@@ -124,8 +124,10 @@ Open and known weaknesses:
   this kit stand unwaived; its DRC ran on 49 of the die's 242 windows.
 * In the view check's test chip the spreading unit's worst input setup slack
   is -21.6 ps at SS, in the flat timing and the model alike, where the
-  sign-off gives the block's inputs +62.0 ps or more; the test chip's unit
-  clocking differs from the hand-off budgets, and the gap was not traced.
+  sign-off gives the block's inputs +62.0 ps or more. The gap lies in the
+  test chip, not in the views: its unit registers' clock-to-output (79.5 ps
+  on `grid_in_data[8]`) comes on top of the input budget, and its `clk` has
+  no driving cell (*Release 1.0*, the section on the test chip).
 * The ECO's own repair times both corners in one session and judges changed
   nets on estimates; its extracted one-corner checks then patch what it
   leaves, and they time the func mode only.
