@@ -217,22 +217,23 @@ Closure of the frozen outline
 -----------------------------
 
 The closure of the block in its frozen outline settled the following, each
-with the run that closed it (*Closure in the frozen outline* and *Release
-1.0*):
+with the run that closed it (*Closure in the frozen outline*, *Release 1.0*
+and *Release 1.1*):
 
 * Hold: every endpoint keeps at least 10 ps at FF after routing and the ECO.
   The ECO judges hold on its own extracted result with the fast corner alone
   and buffers each endpoint under 15 ps; the worst hold is 16.8 ps, at an
-  SRAM pin (runs closure_final and release_1_0; run closure had 8.1 ps).
+  SRAM pin (runs closure_final, release_1_0 and release_1_1, where a register
+  of the register block shares it; run closure had 8.1 ps).
 * Spare cells: 336 gates and 56 tie cells in 28 groups over both lanes, both
   channels and the control strip (run closure_first on).
 * ECO locality: the ECO changed 39 cells and routed 63 nets again, and its
-  extracted patch 6 cells and 23 nets (run closure_final; run release: 134
-  cells, 7,728 nets).
+  extracted patch 6 cells and 23 nets (runs closure_final and release_1_1;
+  run release: 134 cells, 7,728 nets).
 * Lane stage spread: detailed routing left two channel write-data registers
   under 110 ps; the ECO upsizes their drivers, and the spread is 70.2 ps
-  against 90 (run closure_final; run closure_hold, without the upsizes, had
-  93.6 ps).
+  against 90 (run closure_final; 67.1 ps in run release_1_1; run
+  closure_hold, without the upsizes, had 93.6 ps).
 * The bank channel's conflict assertion judges only after the first reset
   has acted, and still fires on a real bank conflict (``make
   bank-conflict-test``).
@@ -240,5 +241,5 @@ with the run that closed it (*Closure in the frozen outline* and *Release
   the arguments above.
 
 Open: the layout rule markers of the 16 rules that the sign-off does not
-judge (20,307 in run release_1_0, placed by ``make drc-markers``) have no
+judge (20,303 in run release_1_1, placed by ``make drc-markers``) have no
 waiver, and the SRAM figures rest on typical views only.

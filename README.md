@@ -10,24 +10,28 @@ Two radix-2 butterfly lanes work in place on eight 256x64 grid banks, with a
 256x128 influence table, at 1.067 GHz on ASAP7.
 It is hardened as one flat block, `gyeongju_pme`, of 217.08 x 108.54 um.
 
-![Routed layout of run release_1_0 without fill: lane 0 (blue) west and lane 1 (green) east of the macro field (grey), channels (orange), control (purple) in the north strip, staging (red), lane feeds (black) and spare gates (magenta)](runs/release_1_0_layout.png)
+![Routed layout of run release_1_1 without fill: lane 0 (blue) west and lane 1 (green) east of the macro field (grey), channels (orange), control (purple) in the north strip, staging (red), lane feeds (black) and spare gates (magenta)](runs/release_1_1_layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 3247f20, signed off by `make signoff` and then
-`signoff run signoff/gyeongju_pme.toml --release` on one build in a fresh
-clone whose build folder started empty (run release_1_0,
-*Release 1.0*).
+Release 1.1 is commit 662f450, signed off by `make signoff` and then
+`signoff run signoff/gyeongju_pme.toml --release` (run release_1_1,
+*Release 1.1*).
 It ended in **SIGNOFF PASS** (29 checks passed, none open; not applicable:
 lock, frozen, antenna, levels, faults), and every own check passed.
-The layout was built at commit 166dda7 in that clone; commit 3247f20 differs
-from it only in the two Liberty models in `views/`, which the first sign-off
-found 0.52 ps off the working build's, and `make signoff` at 3247f20 then
-found every stage unchanged and ran the sign-off and own checks on the same
-build (*Release 1.0*, in `runs/`, gives the whole account).
-A second fresh clone of 3247f20 was started to show that one `make signoff`
-from an empty folder reproduces it; its detailed routing diverged from this
-build's (see the weaknesses below), and its result is not recorded.
+Two fresh clones, each with an empty build folder, built the layout and the
+views side by side and wrote the same databases and views byte for byte
+(run route_repeat, *Repeatable detailed routing*); commit 662f450 adds their
+Liberty models to `views/` and changes no stage's input, and `make signoff`
+at 662f450 ended in the same SIGNOFF PASS, figures and own-check lines in
+both clones.
+
+Release 1.1 keeps Release 1.0's RTL, constraints, outline and flow settings.
+Its flow runs detailed routing in a process of its own, because the router
+that ran in the global router's session diverged between two builds of one
+commit; the layout therefore differs from Release 1.0's (commit 3247f20,
+*Release 1.0*) from the detailed routing on, by under 0.5 ps at the worst
+setup path, and so do the two Liberty models.
 
 The documents in `doc/` are *Gyeongju-PME specification*, *Gyeongju-PME
 interface*, *Gyeongju-PME integration notes* (clocks, pins, power, scan,
@@ -41,7 +45,7 @@ Run records are in `runs/`.
 
 ## Targets and results
 
-Every figure is from run release_1_0 unless its row says otherwise.
+Every figure is from run release_1_1 unless its row says otherwise.
 Every figure that rests on the SRAMs is an estimate, because both macros have
 a typical view only.
 The netlist simulations are zero-delay, since the cell models carry no
@@ -49,41 +53,41 @@ timing; timing rests on the sign-off's static timing.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 0.937 ns, slack >= 0 | +62.0 ps | sign-off |
-| hold at SS, TT and FF | slack >= 0; at least 10 ps at FF | +34.6 ps (SS), +24.6 ps (TT), +16.8 ps (FF) | sign-off; `make hold-classes` by class |
+| core clock, setup at SS with 5% OCV | 0.937 ns, slack >= 0 | +62.4 ps | sign-off |
+| hold at SS, TT and FF | slack >= 0; at least 10 ps at FF | +34.8 ps (SS), +25.0 ps (TT), +16.8 ps (FF) | sign-off; `make hold-classes` by class |
 | scan shift at 100 MHz | slack >= 0 | +539 ps setup, +16.8 ps hold | sign-off |
 | port skew at port registers | within 5% of the period | 27.0 ps | sign-off |
 | clock slew at TT | at most 60 ps | 55.9 ps | sign-off |
 | last input beat to first output beat | one fixed count, at most 27,500 | 26,940 in every grid, spread 0, on RTL and on the synthesized and final scan-inserted netlists | testbench; the sign-off's gate-level runs, quoted by `make netlist-latency-figures` |
 | first input beat to last output beat | at most 30,000 cycles | 28,986 in every grid, on the same three | as above |
 | lane latency, bank read to bank write | fixed, at most 11 | 11 for every word, in RTL and on the final netlist, in runs workload and reset_core (six core resets) | `make lane-latency`, `make lane-latency-netlist` |
-| lane stage slack spread, stages 2 to 10 | within 90 ps | 70.1 ps (123.1 to 193.2 ps) | `make stage-slack` |
+| lane stage slack spread, stages 2 to 10 | within 90 ps | 67.1 ps (125.7 to 192.9 ps) | `make stage-slack` |
 | outline (frozen) | aspect 1.99 to 2.01, die at most 23,563 um2 | die 217.08 x 108.54 um (23,562 um2, 2.00), core 208.44 x 104.22 um; 58.8% routed | sign-off |
-| cells | 39,000 placed planned, at most 78,000 | 34,736 synthesized, 44,735 placed (in run closure_final 7,907 of 44,734 were hold buffers, and 392 spare and tie cells) | sign-off |
+| cells | 39,000 placed planned, at most 78,000 | 34,736 synthesized, 44,734 placed, of which 7,907 are hold buffers of the repair stages, 4 the ECO's hold buffers and 392 spare and tie cells | sign-off; instance names (`hold*`, `eco_hold*`, `spare_*`) in the final DEF |
 | spare cells | about 1%, combinational | 336 gates and 56 tie cells in 28 groups | place stage log |
 | SLVT share | at most 35% | 0% (23.5% LVT) | `make vt-share` |
 | static IR drop | within 2% per rail | 0.71% (VDD), 0.67% (VSS) | sign-off |
 | signal routing | M1 to M7 | M2 to M7, nothing above M7 | sign-off |
-| DRC, LVS, routing | clean | 0 router violations, LVS clean, DRC passed; 20,307 markers in 16 rules that stock blocks break too, left unjudged by the command | sign-off; `make drc-markers` places them |
+| DRC, LVS, routing | clean | 0 router violations, LVS clean, DRC passed; 20,303 markers in 16 rules that stock blocks break too, left unjudged by the command | sign-off; `make drc-markers` places them |
 | power on the workload | | 75.7 mW, 55.2 mW of it the macros | sign-off |
 | coverage, mutants | 90%; 85% and 70% | 99.0% lines, 99.1% branches; 96.7% and 85% | sign-off |
 | timing views against flat timing | within 10 ps per port group | 1.8 ps at most per group, 5.9 ps at one port | `make view-check` |
 
-The lane stage table of run release_1_0 (slow corner, extracted parasitics):
+The lane stage table of run release_1_1 (slow corner, extracted parasitics):
 
 ```
 stage   registers     worst ps  worst endpoint
-2             256        193.2  u_feed_1/odd_word[2]$_DFF_P_/D
+2             256        192.9  u_feed_1/odd_word[2]$_DFF_P_/D
 3             244        156.9  g_two_lanes.u_lane_0/point_a_3[11]$_DFF_P_/D
 4             348        134.1  g_two_lanes.u_lane_1/direct_4[4]$_DFF_P_/D
 5             560        149.3  g_two_lanes.u_lane_1/g_multiplier[1].u_mult/partial_sum[21]$_DFF_P_/D
 6             336        192.0  g_two_lanes.u_lane_1/g_multiplier[1].u_mult/product[31]$_DFF_P_/D
-7             148        183.4  g_two_lanes.u_lane_1/sum_7[15]$_DFF_P_/D
+7             148        183.3  g_two_lanes.u_lane_1/sum_7[15]$_DFF_P_/D
 8             150        172.4  g_two_lanes.u_lane_1/low_8[16]$_DFF_P_/D
 9             132        172.2  g_two_lanes.u_lane_0/result_peak$_SDFF_PP0_/D
-10            256        123.1  u_channel_0/write_data[11]$_DFF_P_/D
+10            256        125.7  u_channel_0/write_data[11]$_DFF_P_/D
 
-stage_slack: spread 70.1 ps, limit 90.0 ps
+stage_slack: spread 67.1 ps, limit 90.0 ps
 stage_slack: PASS
 ```
 
@@ -106,6 +110,11 @@ Closed:
   extracted parasitics one corner at a time, and the lane stage spread.
 * The hand-off views, committed and shown equal to the build, and checked
   against flat timing in a small test chip.
+* A repeatable build: at 8 threads two fresh clones built the same
+  databases and views byte for byte, on this machine, and both met the
+  committed views in the sign-off's rebuilt check (*Repeatable detailed
+  routing*, *Release 1.1*). Two builds are the evidence; a build on another
+  machine or at another thread count has not been tried.
 * The project's own checks on the final layout, each shown to fail on a bad
   input: scan shift through all nine chains, the four-state reset test on RTL
   and on the final netlist, the lane latency in RTL and netlist simulation,
@@ -120,29 +129,24 @@ Open and known weaknesses:
   read data keep their value between handshakes) and 100 (the table gain
   gate opens during reset) cannot change an output that the interface
   allows (*Gyeongju-PME design review*).
-* 20,307 layout rule markers in 16 rules that the sign-off does not judge for
+* 20,303 layout rule markers in 16 rules that the sign-off does not judge for
   this kit stand unwaived; its DRC ran on 49 of the die's 242 windows.
 * In the view check's test chip the spreading unit's worst input setup slack
-  is -21.6 ps at SS, in the flat timing and the model alike, where the
-  sign-off gives the block's inputs +62.0 ps or more. The gap lies in the
-  test chip, not in the views: its unit registers' clock-to-output (79.5 ps
-  on `grid_in_data[8]`) comes on top of the input budget, and its `clk` has
-  no driving cell (*Release 1.0*, the section on the test chip).
+  is -21.4 ps at SS flat and -21.5 ps on the model, where the sign-off gives
+  the block's inputs +62.4 ps or more. The gap lies in the test chip, not in
+  the views: its unit registers' clock-to-output (79.5 ps on `grid_in_data[8]`
+  in run release_1_0) comes on top of the input budget, and its `clk` has no
+  driving cell (*Release 1.0*, the section on the test chip).
 * The ECO's own repair times both corners in one session and judges changed
   nets on estimates; its extracted one-corner checks then patch what it
   leaves, and they time the func mode only.
 * The clock tree's latest insertion at SS is 511 ps against an earliest of
   266 ps (integration notes, Clocks).
-* Detailed routing at 8 threads is not repeatable: two fresh builds of the
-  same commit had identical databases through the clock tree and identical
-  global routing logs, and diverged in the first detailed-routing pass (4,184
-  against 4,187 violations at 60%). The clean build also routed differently
-  from the working build of run closure_final, by about 1 ps of slack at the
-  worst paths, so a committed Liberty model can miss the rebuilt check's
-  0.5 ps bound after a rebuild; Release 1.0 therefore carries the release
-  build's models, and a later rebuild may need `make views-commit`.
+* The GDS and the SPEF carry the date of the run that wrote them, so their
+  checksums differ between two builds that are otherwise the same; the
+  release record gives them with that stated.
 * The repair margins lift the lane stages mostly by LVT swaps (23.5% of the
-  cells are LVT), and hold repair added 7,907 buffers.
+  cells are LVT), and hold repair added 7,907 buffers and the ECO 4 more.
 * The static drop is fed over all M7 straps and leaves out the chip grid,
   and the sign-off adds the stated macro power to the macros' Liberty power,
   so the drop assumes about twice the macro power of the specification.
@@ -182,6 +186,6 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs the block off.
 lock,design,bench,coverage,mutants`, the four-state reset test and its failing case,
 the flow through global placement with the floorplan check and its failing
 cases, and `signoff run --early` on the placed database.
-It took 17 minutes on 8 threads from a fresh clone of commit 166dda7 with an
-empty `HOME` (`.ci/run`).
+It passed in 1,097 s on 8 threads from a fresh clone of commit 662f450 with an
+empty `HOME` (`.ci/run`), beside the release run.
 `build/` holds every generated file and is never committed.
