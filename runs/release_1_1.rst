@@ -217,7 +217,9 @@ that its test must see, followed by that test's verdict):
 
 ``make clock-report`` (the 886 drivers without parasitics drive nets with no
 wire: the clock tree's dummy loads, unloaded lane outputs and the spare
-gates' open outputs):
+gates' open outputs), run again on this build after the report gained its
+listing of clock pins by arrival (the table is the one that ``make signoff``
+printed):
 
 .. code-block:: text
 
@@ -226,6 +228,26 @@ gates' open outputs):
    clk      fast          157.2        294.3      137.2       170.9     -124.9
    cfg_clk  slow          113.5        137.1       23.6        35.5      -48.8
    cfg_clk  fast           64.6         79.6       14.9        33.4      -30.4
+
+   clock_report: clk, 4525 register clock pins by latest arrival at slow (ps)
+      300 to  350   3003
+      350 to  400   1110
+      400 to  450    382
+      450 to  500     24
+      500 to  550      6
+        511.4  u_regs/access_read_data[5]$_DFF_P_/CLK
+        509.8  u_regs/access_read_data[0]$_DFF_P_/CLK
+        509.7  u_regs/access_read_data[10]$_DFF_P_/CLK
+        509.6  u_regs/access_read_data[9]$_DFF_P_/CLK
+        509.5  u_regs/access_read_data[8]$_DFF_P_/CLK
+
+   clock_report: cfg_clk, 86 register clock pins by latest arrival at slow (ps)
+      100 to  150     86
+        137.1  u_cfg_port/cfg_rdata[7]$_SDFF_PP0_/CLK
+        137.1  u_cfg_port/cfg_rdata[8]$_SDFF_PP0_/CLK
+        137.1  u_cfg_port/cfg_rdata[1]$_SDFF_PP0_/CLK
+        137.0  u_cfg_port/cfg_rdata[5]$_SDFF_PP0_/CLK
+        136.9  u_cfg_port/held_address[0]$_DFFE_PP_/CLK
 
 Convolution latencies on the netlists, quoted by ``make
 netlist-latency-figures`` from the sign-off's gate-level simulation of every

@@ -83,3 +83,34 @@ foreach row $rows {
     puts [format "%-8s %-6s %12.1f %12.1f %10.1f %11.1f %10.1f" \
         $clock $corner $earliest $latest $spread $setup_skew $hold_skew]
 }
+
+# Where the latest arrivals lie
+# With both corners loaded, a pin's latest arrival is the slow corner's, with
+# the late derate, as in the latest column above. Each clock's register clock
+# pins are counted in 50 ps steps, and the five latest are named.
+foreach clock $clocks {
+    set sinks {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || abs($arrival) > 1e10} {
+            error "clock_report: no arrival at [get_full_name $pin]"
+        }
+        lappend sinks [list [get_full_name $pin] [expr {$arrival * 1.0}]]
+    }
+    if {[llength $sinks] == 0} {
+        error "clock_report: clock $clock has no register clock pins"
+    }
+    set sinks [lsort -real -decreasing -index 1 $sinks]
+    set steps {}
+    foreach sink $sinks {
+        dict incr steps [expr {int([lindex $sink 1] / 50.0) * 50}]
+    }
+    puts ""
+    puts "clock_report: $clock, [llength $sinks] register clock pins by latest arrival at slow (ps)"
+    foreach step [lsort -integer [dict keys $steps]] {
+        puts [format "  %4d to %4d  %5d" $step [expr {$step + 50}] [dict get $steps $step]]
+    }
+    foreach sink [lrange $sinks 0 4] {
+        puts [format "  %8.1f  %s" [lindex $sink 1] [lindex $sink 0]]
+    }
+}

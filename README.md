@@ -141,7 +141,10 @@ Open and known weaknesses:
   nets on estimates; its extracted one-corner checks then patch what it
   leaves, and they time the func mode only.
 * The clock tree's latest insertion at SS is 511 ps against an earliest of
-  266 ps (integration notes, Clocks).
+  266 ps: the register block's read-data registers sit behind a clock gate
+  with a tree of their own and arrive last, while 4,113 of the 4,525 `clk`
+  register and macro clock pins arrive between 300 and 400 ps (integration
+  notes, Clocks).
 * The GDS and the SPEF carry the date of the run that wrote them, so their
   checksums differ between two builds that are otherwise the same; the
   release record gives them with that stated.
