@@ -167,7 +167,13 @@ applicable in a clone away from the workspace that holds the locked limits;
 the limits that the run applies are the committed
 ``signoff/gyeongju_pme.limits.toml``, which were copied from them.
 The record check compares the run's figures with ``runs/signoff.csv``, which
-holds run closure_final's figures.
+held run closure_final's figures at commit 662f450.
+After the release, ``signoff run signoff/gyeongju_pme.toml --record`` on the
+same build (SIGNOFF PASS, 28 checks passed; the record check itself not
+applicable while it writes) wrote this run's figures to ``runs/signoff.csv``,
+committed since then: setup 0.062351 ns, hold
+0.016786 ns, power 75.7142 mW, wire length 349,208 um, in place of
+closure_final's 0.062275 ns, 0.016811 ns, 75.7144 mW and 349,211 um.
 
 Own checks
 ----------
