@@ -64,6 +64,19 @@ Times (stage logs' end times in the first clone, UTC):
 The two builds shared the machine's 15 cores, so each part took longer than
 alone.
 
+A third fresh clone, of commit 1fb2a37 (its stage inputs equal 662f450's; it
+adds records and the clock report's listing of clock pins), then ran one
+``make signoff`` from an empty build folder at 8 threads, alone on the
+machine, from 00:57 to 02:54 UTC on 2026-12-25 (7,026 s, views written at
+02:32).
+Its databases and views equal the first two clones' (``6_3_route.odb``
+``d28fc669b4525478``, ``6_final.odb`` ``2e5138f3f37895cf``, and the netlist,
+LEF, both Liberty models and both constraint files alike; the GDS alike with
+its date stamps zeroed), its rebuilt check passed against the committed views,
+and it ended in the same SIGNOFF PASS with the same figures, every own check
+passing (its own-check lines equal the first clone's, plus the clock report's
+new listing).
+
 Verdicts
 --------
 

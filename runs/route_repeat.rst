@@ -94,3 +94,8 @@ The layout is not the release_1_0 layout: the release build's router ran in
 the route stage's session. The commit that adds this record takes these builds' two
 Liberty models into ``views/``; the LEF and both constraint files were already
 equal.
+
+A third fresh clone, of commit 1fb2a37, built alone from an empty folder in
+``make signoff`` (*Release 1.1*): its ``6_3_route.odb``, ``6_final.odb``,
+netlist, LEF, Liberty and constraint files equal the two above, and its GDS
+with the date stamps zeroed hashes alike.

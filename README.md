@@ -25,6 +25,9 @@ views side by side and wrote the same databases and views byte for byte
 Liberty models to `views/` and changes no stage's input, and `make signoff`
 at 662f450 ended in the same SIGNOFF PASS, figures and own-check lines in
 both clones.
+A third fresh clone then ran one `make signoff` from an empty build folder
+and built the same layout and views, passed the rebuilt check against the
+committed views and ended in the same SIGNOFF PASS, every own check passing.
 
 Release 1.1 keeps Release 1.0's RTL, constraints, outline and flow settings.
 Its flow runs detailed routing in a process of its own, because the router
@@ -111,10 +114,10 @@ Closed:
   extracted parasitics one corner at a time, and the lane stage spread.
 * The hand-off views, committed and shown equal to the build, and checked
   against flat timing in a small test chip.
-* A repeatable build: at 8 threads two fresh clones built the same
-  databases and views byte for byte, on this machine, and both met the
+* A repeatable build: at 8 threads three fresh clones built the same
+  databases and views byte for byte, on this machine, and all three met the
   committed views in the sign-off's rebuilt check (*Repeatable detailed
-  routing*, *Release 1.1*). Two builds are the evidence; a build on another
+  routing*, *Release 1.1*). Three builds are the evidence; a build on another
   machine or at another thread count has not been tried.
 * The project's own checks on the final layout, each shown to fail on a bad
   input: scan shift through all nine chains, the four-state reset test on RTL
