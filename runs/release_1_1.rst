@@ -323,6 +323,45 @@ Lane stage slack
    stage_slack: spread 67.1 ps, limit 90.0 ps
    stage_slack: PASS
 
+Hold buffers
+------------
+
+``make hold-buffers`` (added after the release, at the commit that adds this
+section) on the third clone's build, whose final database equals the first
+two clones' (``6_final.odb`` ``2e5138f3f37895cf``).
+It follows each hold buffer forward, through any further hold buffers, to the
+pins that it finally drives; a buffer whose fanout reaches pins of two kinds is
+listed under both, joined by "+".
+``make hold-buffers-test`` ran the report on the placed database, which has no
+hold buffer, and it failed there as it should.
+
+.. code-block:: text
+
+   hold_buffers: 7911 hold buffers (7907 of the repair stages, 4 of the ECO) in 4234 chains
+   hold_buffers: by what they feed
+         642    8.1%  SRAM
+         340    4.3%  flop data
+        1607   20.3%  logic
+           2    0.0%  logic+scan enable
+        1907   24.1%  logic+scan input
+        3413   43.1%  scan input
+   hold_buffers: by cell
+           1  BUFx12f_ASAP7_75t_L
+          36  BUFx2_ASAP7_75t_L
+        7856  BUFx2_ASAP7_75t_R
+          14  BUFx3_ASAP7_75t_L
+           3  BUFx6f_ASAP7_75t_L
+           1  BUFx8_ASAP7_75t_R
+   hold_buffers: done
+
+Two thirds of the buffers lie on scan links: 3,413 feed only a scan input,
+the direct wire from one flop's output to the next flop's scan input, and
+1,907 sit on a flop output that feeds logic and the next scan input alike.
+Every endpoint, scan links included, is repaired to the flow's hold margins
+at FF (30 ps at the tree, 25 ps at global routing, 15 ps in the ECO), which
+stand above the specification's 10 ps floor to cover what routing takes
+from each estimate.
+
 Views
 -----
 

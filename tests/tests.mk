@@ -117,7 +117,7 @@ vt-share-test:
 	@echo "vt-share-test: failed as expected on an all-SLVT layout"
 
 # The project's own checks on the final layout
-own-checks: xprop-test xprop-netlist lane-latency-test lane-latency-netlist-test scan-shift-test vt-share vt-share-test stage-slack clock-report netlist-latency-figures hold-classes drc-markers view-check view-check-test
+own-checks: xprop-test xprop-netlist lane-latency-test lane-latency-netlist-test scan-shift-test vt-share vt-share-test stage-slack clock-report netlist-latency-figures hold-classes hold-buffers hold-buffers-test drc-markers view-check view-check-test
 
 # Lane latency on the bank pins in netlist simulation, and the script's failure
 # on late and lost writes
@@ -214,7 +214,7 @@ bank-conflict-test: $(BENCH_DIR)/obj/Vpme_tb $(BENCH_DIR)/conflict/Vbench_bank_c
 # Integration reports on the final layout: hold classes, DRC markers and the pin map
 NOTES_DIR := build/notes
 SIGNOFF_OUT ?= build/signoff
-.PHONY: hold-classes hold-classes-test drc-markers drc-markers-test pin-map
+.PHONY: hold-classes hold-classes-test hold-buffers hold-buffers-test drc-markers drc-markers-test pin-map
 
 hold-classes:
 	@mkdir -p $(NOTES_DIR)
@@ -238,6 +238,22 @@ hold-classes-test:
 		echo "hold-classes-test: the report passed with parasitics of another design"; exit 1; fi
 	@grep "^hold_classes: FAIL" $(NOTES_DIR)/hold_foreign_spef.log
 	@echo "hold-classes-test: both bad inputs failed as expected"
+
+# The hold buffers by what they feed, and the report's failure on the placed
+# database, which has none
+hold-buffers:
+	@mkdir -p $(NOTES_DIR)
+	@FLOW_DIR=$(FLOW_DIR) $(OPENROAD) scripts/hold_buffers.tcl > $(NOTES_DIR)/hold_buffers.log 2>&1; \
+		status=$$?; grep "^hold_buffers\|^   " $(NOTES_DIR)/hold_buffers.log; exit $$status
+	@grep -q "^hold_buffers: done" $(NOTES_DIR)/hold_buffers.log
+
+hold-buffers-test:
+	@mkdir -p $(NOTES_DIR)
+	@if HOLD_BUFFER_DB=$(FLOW_DIR)/5_2_place.odb $(OPENROAD) scripts/hold_buffers.tcl \
+		> $(NOTES_DIR)/hold_buffers_placed.log 2>&1; then \
+		echo "hold-buffers-test: the report passed on the placed database"; exit 1; fi
+	@grep "^hold_buffers: FAIL" $(NOTES_DIR)/hold_buffers_placed.log
+	@echo "hold-buffers-test: failed as expected on a database without hold buffers"
 
 pin-map:
 	FLOW_DIR=$(FLOW_DIR) $(OPENROAD) scripts/pin_map.tcl

@@ -153,7 +153,9 @@ Open and known weaknesses:
   checksums differ between two builds that are otherwise the same; the
   release record gives them with that stated.
 * The repair margins lift the lane stages mostly by LVT swaps (23.5% of the
-  cells are LVT), and hold repair added 7,907 buffers and the ECO 4 more.
+  cells are LVT), and hold repair added 7,907 buffers and the ECO 4 more;
+  3,413 of them feed only scan inputs and 1,907 a flop output that also feeds
+  the next scan input (`make hold-buffers` on the release build).
 * The static drop is fed over all M7 straps and leaves out the chip grid,
   and the sign-off adds the stated macro power to the macros' Liberty power,
   so the drop assumes about twice the macro power of the specification.
@@ -179,6 +181,7 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs the block off.
 | `make views-commit` | copy the LEF, Liberty and SDC views of the build into `views/` |
 | `make view-check` | the timing views against flat timing in a small test chip (`make view-check-test`: its failing cases) |
 | `make hold-classes` | the worst FF hold endpoints by class (`SIGNOFF_OUT=` the sign-off's folder) |
+| `make hold-buffers` | the hold buffers of the final layout by what they feed (`make hold-buffers-test`: its failing case) |
 | `make drc-markers` | where the markers of the rules that the sign-off does not judge lie |
 | `make pin-map` | pin map, supply straps and scan chains of the final layout |
 | `make picture-final` | the picture of the routed layout |
