@@ -45,10 +45,11 @@ finish: route
 		$(OPENROAD) $(SCRIPTS)/finish.tcl)
 
 # The ECO writes 6_5_eco.odb, and the finish script then writes the final
-# database, DEF, netlist, GDS and SPEF from it
+# database, DEF, netlist, GDS and SPEF from it. Its extracted hold checks time the
+# shift mode too, so the shift constraints are among its inputs.
 eco: finish
 	$(call stage,eco,6_5_eco.odb,$(FLOW_DIR)/finish.hash $(BACKEND_COMMON) $(SCRIPTS)/eco.tcl \
-		$(wildcard $(ECO_PARASITICS)/*.spef),$(BACKEND_SETTINGS),\
+		constraints/gyeongju_pme.shift.sdc $(wildcard $(ECO_PARASITICS)/*.spef),$(BACKEND_SETTINGS),\
 		INPUT_DB=$(FLOW_DIR)/6_4_finish.odb OUTPUT_DB=$(FLOW_DIR)/6_5_eco.odb \
 		SIGNOFF_PARASITICS=$(or $(ECO_PARASITICS),none) ROUTED_SPEF=$(FLOW_DIR)/6_4_finish.spef \
 		REPORT_DIR=$(REPORTS)/eco $(OPENROAD) $(SCRIPTS)/eco.tcl)

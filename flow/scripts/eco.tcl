@@ -129,24 +129,62 @@ read_spef -corner fast $fast_spef
 # changed on estimates: its last figure was 16.5 ps or more at every endpoint,
 # yet an SRAM write-data pin that read 61.9 ps before the ECO read 9.9 ps once
 # routed and extracted. This check extracts the database in a session of its
-# own, times the fast corner alone in the func mode, as sign-off times one
-# corner at a time, and lists every hold endpoint under the ECO margin (path
-# slacks in the SDC's ps, the worst slack in seconds). The scan flops' SI hold
-# check holds whatever the enable, so scan paths are judged in that mode too.
-proc hold_check {db_file label} {
-    global report_dir
+# own, times the fast corner alone, as sign-off times one corner at a time,
+# and lists every hold endpoint under the ECO margin (path slacks in the SDC's
+# ps, the worst slack in seconds). It times the func mode, then the shift mode
+# on the same parasitics in a second session, and takes each endpoint's worse
+# slack of the two.
+#
+# In the shift mode the clock gates' GCLK arcs carry the enable condition
+# (ENA) + (!ENA * SE); with scan_en held at 1 the timer keeps only their
+# conditional falling arc, and no rising edge would reach a gated flop. The
+# shift session therefore reads the sequential libraries with that condition
+# dropped, as the hold class report does; the arcs are otherwise unchanged.
+set shift_sdc [file join [file dirname $::env(SDC_FILE)] gyeongju_pme.shift.sdc]
+if {![file exists $shift_sdc]} {
+    error "eco: no shift constraints $shift_sdc"
+}
+set shift_libs {}
+set dropped 0
+foreach library $::env(FAST_LIBS) {
+    if {[string match *SEQ*.lib $library]} {
+        set source [open $library]
+        set text [read $source]
+        close $source
+        incr dropped [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $text {} text]
+        set library $report_dir/shift_[file tail $library]
+        set target [open $library w]
+        puts -nonewline $target $text
+        close $target
+    }
+    lappend shift_libs $library
+}
+if {$dropped == 0} {
+    error "eco: no clock gate arc condition found to drop in the sequential libraries"
+}
+
+proc hold_session {db_file label mode} {
+    global report_dir shift_sdc shift_libs
     set spef $report_dir/eco_check_$label.spef
-    set list_file $report_dir/eco_check_$label.txt
-    set script [open $report_dir/eco_check_$label.tcl w]
+    set name eco_check_${label}_$mode
+    set list_file $report_dir/$name.txt
+    set script [open $report_dir/$name.tcl w]
     puts $script "source $::env(PLATFORM_DIR)/liberty_suppressions.tcl"
-    puts $script "foreach library {$::env(FAST_LIBS)} { read_liberty \$library }"
-    puts $script "read_db [file normalize $db_file]"
-    puts $script "define_process_corner -ext_model_index 0 X"
-    puts $script "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
-    puts $script "write_spef [file normalize $spef]"
+    if {$mode eq "func"} {
+        puts $script "foreach library {$::env(FAST_LIBS)} { read_liberty \$library }"
+        puts $script "read_db [file normalize $db_file]"
+        puts $script "define_process_corner -ext_model_index 0 X"
+        puts $script "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+        puts $script "write_spef [file normalize $spef]"
+        set sdc $::env(SDC_FILE)
+    } else {
+        puts $script "foreach library {$shift_libs} { read_liberty \$library }"
+        puts $script "read_db [file normalize $db_file]"
+        set sdc $shift_sdc
+    }
     puts $script "read_spef [file normalize $spef]"
     puts $script "set ::clock_tree_built 1"
-    puts $script "read_sdc [file normalize $::env(SDC_FILE)]"
+    puts $script "read_sdc [file normalize $sdc]"
     puts $script "set out \[open [file normalize $list_file] w\]"
     puts $script "set ends \[find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack -slack_max $::env(ECO_HOLD_MARGIN)\]"
     puts $script "foreach end \$ends { puts \$out \"\[format %.2f \[get_property \$end slack\]\] \[get_full_name \[get_property \$end endpoint\]\]\" }"
@@ -154,15 +192,15 @@ proc hold_check {db_file label} {
     puts $script "puts \"eco_check: worst fast hold \[format %.2f \[expr {\[sta::worst_slack_scene \[sta::cmd_scene\] min\] * 1e12}\]\] ps\""
     close $script
     file delete -force $list_file
-    exec openroad -no_init -exit -threads $::env(NUM_CORES) $report_dir/eco_check_$label.tcl > $report_dir/eco_check_$label.log 2>@ stderr
+    exec openroad -no_init -exit -threads $::env(NUM_CORES) $report_dir/$name.tcl > $report_dir/$name.log 2>@ stderr
     if {![file exists $list_file]} {
-        error "eco: the hold check $label wrote no list, see $report_dir/eco_check_$label.log"
+        error "eco: the hold check $label in mode $mode wrote no list, see $report_dir/$name.log"
     }
-    set log [open $report_dir/eco_check_$label.log]
+    set log [open $report_dir/$name.log]
     set text [read $log]
     close $log
     if {![regexp {eco_check: worst fast hold (\S+) ps} $text -> worst]} {
-        error "eco: the hold check $label reported no worst slack"
+        error "eco: the hold check $label in mode $mode reported no worst slack"
     }
     set misses {}
     set file [open $list_file]
@@ -172,8 +210,27 @@ proc hold_check {db_file label} {
         }
     }
     close $file
-    puts [format "eco: check %-8s worst fast hold %6.1f ps on extracted parasitics, %d endpoints under %s ps" \
-        $label $worst [llength $misses] $::env(ECO_HOLD_MARGIN)]
+    puts [format "eco: check %-8s %-5s worst fast hold %6.1f ps on extracted parasitics, %d endpoints under %s ps" \
+        $label $mode $worst [llength $misses] $::env(ECO_HOLD_MARGIN)]
+    return $misses
+}
+
+proc hold_check {db_file label} {
+    set worst {}
+    foreach mode {func shift} {
+        foreach miss [hold_session $db_file $label $mode] {
+            lassign $miss slack pin
+            if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+                dict set worst $pin $slack
+            }
+        }
+    }
+    set misses {}
+    dict for {pin slack} $worst {
+        lappend misses [list $slack $pin]
+    }
+    set misses [lsort -real -index 0 $misses]
+    puts [format "eco: check %-8s both modes, %d endpoints under %s ps" $label [llength $misses] $::env(ECO_HOLD_MARGIN)]
     foreach miss [lrange $misses 0 9] {
         puts [format "eco:   %6.1f ps  %s" {*}$miss]
     }
