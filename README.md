@@ -29,6 +29,16 @@ A third fresh clone then ran one `make signoff` from an empty build folder
 and built the same layout and views, passed the rebuilt check against the
 committed views and ended in the same SIGNOFF PASS, every own check passing.
 
+Since the release, commit c15b64b has the ECO time its extracted hold check in
+the shift mode as well as the func mode.
+`make signoff` on that commit, with the third clone's stages up to placement
+kept, built the clock tree and everything after it again, found the same
+endpoints in both modes, wrote the same databases byte for byte, passed the
+rebuilt check against the committed views and ended in the same SIGNOFF PASS
+with the same figures and own-check lines (run eco_shift, *The ECO's hold
+check in both modes*).
+The figures below therefore hold for commit c15b64b too.
+
 Release 1.1 keeps Release 1.0's RTL, constraints, outline and flow settings.
 Its flow runs detailed routing in a process of its own, because the router
 that ran in the global router's session diverged between two builds of one
@@ -143,7 +153,9 @@ Open and known weaknesses:
   driving cell (*Release 1.0*, the section on the test chip).
 * The ECO's own repair times both corners in one session and judges changed
   nets on estimates; its extracted one-corner checks then patch what it
-  leaves, and they time the func mode only.
+  leaves. They time hold at FF in the func and shift modes since commit
+  c15b64b (run eco_shift, *The ECO's hold check in both modes*), and the
+  lane stages' setup at SS in the func mode only.
 * The clock tree's latest insertion at SS is 511 ps against an earliest of
   266 ps: the register block's read-data registers sit behind a clock gate
   with a tree of their own and arrive last, while 4,113 of the 4,525 `clk`
@@ -196,6 +208,6 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs the block off.
 lock,design,bench,coverage,mutants`, the four-state reset test and its failing case,
 the flow through global placement with the floorplan check and its failing
 cases, and `signoff run --early` on the placed database.
-It passed in 1,097 s on 8 threads from a fresh clone of commit 662f450 with an
-empty `HOME` (`.ci/run`), beside the release run.
+It passed in 1,102 s on 8 threads from a fresh clone of commit 0267c18 with an
+empty `HOME` (`.ci/run`), beside run eco_shift.
 `build/` holds every generated file and is never committed.
