@@ -19,6 +19,21 @@ proc read_text {path} {
     return $text
 }
 
+# Replace the date in a SPEF file's header with a fixed text, as the finish
+# script does, so that a rebuild of the same layout writes the same bytes
+proc fix_spef_date {path} {
+    set channel [open $path rb]
+    set data [read $channel]
+    close $channel
+    if {![regexp -indices {\n\*DATE "[^"\n]*"} [string range $data 0 1023] where]} {
+        error "views: no *DATE line in the header of $path"
+    }
+    set data [string replace $data [expr {[lindex $where 0] + 1}] [lindex $where 1] {*DATE "not recorded"}]
+    set channel [open $path wb]
+    puts -nonewline $channel $data
+    close $channel
+}
+
 # Write the physical views from one session
 if {$view eq "abstract"} {
     read_db $::env(INPUT_DB)
@@ -155,6 +170,7 @@ if {$view eq "abstract"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $views_dir/$design.spef
+    fix_spef_date $views_dir/$design.spef
     puts "views: wrote LEF, netlist, GDS and SPEF in $views_dir"
     exit
 }
