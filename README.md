@@ -37,7 +37,12 @@ endpoints in both modes, wrote the same databases byte for byte, passed the
 rebuilt check against the committed views and ended in the same SIGNOFF PASS
 with the same figures and own-check lines (run eco_shift, *The ECO's hold
 check in both modes*).
-The figures below therefore hold for commit c15b64b too.
+Commit b7e4a46 then writes the GDS and the SPEF without dates; `make
+signoff` on it rebuilt finish, ECO and views from run eco_shift's routing,
+wrote the same databases and the same GDS and SPEF as Release 1.1's builds
+with their dates removed, and ended in the same SIGNOFF PASS (run view_dates,
+*Views without dates*, which gives every view's size and SHA-256).
+The figures below therefore hold for commits c15b64b and b7e4a46 too.
 
 Release 1.1 keeps Release 1.0's RTL, constraints, outline and flow settings.
 Its flow runs detailed routing in a process of its own, because the router
@@ -161,9 +166,12 @@ Open and known weaknesses:
   with a tree of their own and arrive last, while 4,113 of the 4,525 `clk`
   register and macro clock pins arrive between 300 and 400 ps (integration
   notes, Clocks).
-* The GDS and the SPEF carry the date of the run that wrote them, so their
-  checksums differ between two builds that are otherwise the same; the
-  release record gives them with that stated.
+* Release 1.1's GDS and SPEF carry the date of the run that wrote them, so
+  their checksums differ between two builds that are otherwise the same; the
+  release record gives them with that stated. Since commit b7e4a46 the flow
+  writes both without dates (run view_dates, *Views without dates*), shown
+  by one build against the third clean build's files with their dates
+  removed.
 * The repair margins lift the lane stages mostly by LVT swaps (23.5% of the
   cells are LVT), and hold repair added 7,907 buffers and the ECO 4 more;
   3,413 of them feed only scan inputs and 1,907 a flop output that also feeds
