@@ -39,8 +39,9 @@ with the same figures and own-check lines (run eco_shift, *The ECO's hold
 check in both modes*).
 Commit b7e4a46 then writes the GDS and the SPEF without dates; `make
 signoff` on it rebuilt finish, ECO and views from run eco_shift's routing,
-wrote the same databases and the same GDS and SPEF as Release 1.1's builds
-with their dates removed, and ended in the same SIGNOFF PASS (run view_dates,
+wrote the same databases, a GDS equal to those of Release 1.1's builds with
+their dates zeroed and a SPEF equal to the third clone's with its date line
+replaced, and ended in the same SIGNOFF PASS (run view_dates,
 *Views without dates*, which gives every view's size and SHA-256).
 The figures below therefore hold for commits c15b64b and b7e4a46 too.
 
