@@ -31,3 +31,4 @@ route_repeat,86cecfd,2026-12-24,GDS,,,,0,0,5629.7,44734,detailed routing in its 
 release_1_1,662f450,2026-12-25,GDS and sign-off,62.4,0.0,16.8,0,0,5629.7,44734,Liberty views of route_repeat committed as 662f450; make signoff SIGNOFF PASS in both clones; --release; lane stage spread 67.1 ps
 eco_shift,c15b64b,2026-12-25,GDS and sign-off,62.4,0.0,16.8,0,0,5629.7,44734,ECO hold check in func and shift modes; cts onward rebuilt from release_1_1's placement; databases byte-identical to release_1_1; make signoff SIGNOFF PASS
 view_dates,b7e4a46,2026-12-25,GDS and sign-off,62.4,0.0,16.8,0,0,5629.7,44734,GDS and SPEF written without dates; finish onward rebuilt from eco_shift's routing; GDS and SPEF equal release_1_1's with dates removed; make signoff SIGNOFF PASS
+view_dates_clean,97a7149,2026-12-25,GDS and sign-off,62.4,0.0,16.8,0,0,5629.7,44734,fresh clone; make signoff from an empty build folder in 6342 s; every database and view (GDS and SPEF included) byte-identical to view_dates; SIGNOFF PASS

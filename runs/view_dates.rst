@@ -131,5 +131,20 @@ The sign-off on this build:
 
 Its figures equal Release 1.1's, and every own check passed with the same
 lines as run eco_shift's, apart from the netlist simulations' run times.
-A third build with these scripts has not been run; the equality above rests on
-this build and on the third clean build's files with their dates removed.
+A clean build
+-------------
+
+A fresh clone of commit 97a7149 (the flow of b7e4a46 with this record's first
+version) then ran one ``make signoff`` at 8 threads from an empty build
+folder, alone on the machine, from 06:41:51 to 08:27:33 UTC on 2026-12-25
+(6,342 s; views written at 08:10).
+Every database and every view in the table above came out with the same
+SHA-256 (``6_3_route.odb`` ``d28fc669b4525478``, ``6_final.odb``
+``2e5138f3f37895cf``, and the GDS, netlist, SPEF, LEF, both Liberty models and
+both constraint files as listed), the rebuilt check passed against the
+committed views, and the sign-off ended in the same verdict,
+``SIGNOFF PASS gyeongju_pme: 29 passed; not applicable: lock, frozen,
+antenna, levels, faults``, with the same figures; every own check passed with
+the same lines, apart from the netlist simulations' run times.
+So two builds with these scripts, one of them from an empty folder, wrote every
+view byte for byte alike.

@@ -43,7 +43,11 @@ wrote the same databases, a GDS equal to those of Release 1.1's builds with
 their dates zeroed and a SPEF equal to the third clone's with its date line
 replaced, and ended in the same SIGNOFF PASS (run view_dates,
 *Views without dates*, which gives every view's size and SHA-256).
-The figures below therefore hold for commits c15b64b and b7e4a46 too.
+A fresh clone of commit 97a7149 then ran one `make signoff` from an empty
+build folder in 6,342 s and wrote every database and view, GDS and SPEF
+included, with the same SHA-256, and ended in the same SIGNOFF PASS, figures
+and own-check lines (*Views without dates*, section A clean build).
+The figures below therefore hold for commits c15b64b, b7e4a46 and 97a7149 too.
 
 Release 1.1 keeps Release 1.0's RTL, constraints, outline and flow settings.
 Its flow runs detailed routing in a process of its own, because the router
@@ -170,9 +174,8 @@ Open and known weaknesses:
 * Release 1.1's GDS and SPEF carry the date of the run that wrote them, so
   their checksums differ between two builds that are otherwise the same; the
   release record gives them with that stated. Since commit b7e4a46 the flow
-  writes both without dates (run view_dates, *Views without dates*), shown
-  by one build against the third clean build's files with their dates
-  removed.
+  writes both without dates, and two builds, one from an empty folder, wrote
+  every view alike (run view_dates, *Views without dates*).
 * The repair margins lift the lane stages mostly by LVT swaps (23.5% of the
   cells are LVT), and hold repair added 7,907 buffers and the ECO 4 more;
   3,413 of them feed only scan inputs and 1,907 a flop output that also feeds
