@@ -11,9 +11,10 @@ corner_libs = $(foreach vt,$(BACKEND_VT),\
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 SLOW_LIBS := $(strip $(call corner_libs,SS) $(MACRO_LIBS))
+TYPICAL_LIBS := $(strip $(call corner_libs,TT) $(MACRO_LIBS))
 FAST_LIBS := $(strip $(call corner_libs,FF) $(MACRO_LIBS))
 PYTHON_EXE ?= python3
-export SLOW_LIBS FAST_LIBS FLOW_HOME PYTHON_EXE
+export SLOW_LIBS TYPICAL_LIBS FAST_LIBS FLOW_HOME PYTHON_EXE
 
 # Settings that every back-end stage's hash includes
 BACKEND_SETTINGS = ASAP7_USE_VT=$(ASAP7_USE_VT) NUM_CORES=$(NUM_CORES) CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN)
@@ -29,12 +30,12 @@ ECO_PARASITICS ?=
 .PHONY: cts route finish eco views clock-report stage-slack
 
 cts: place
-	$(call stage,cts,6_1_cts.odb,$(FLOW_DIR)/place.hash $(BACKEND_COMMON) $(SCRIPTS)/cts.tcl,$(BACKEND_SETTINGS),\
+	$(call stage,cts,6_1_cts.odb,$(FLOW_DIR)/place.hash $(BACKEND_COMMON) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/scan_links.tcl,$(BACKEND_SETTINGS),\
 		INPUT_DB=$(FLOW_DIR)/5_2_place.odb OUTPUT_DB=$(FLOW_DIR)/6_1_cts.odb \
 		REPORT_DIR=$(REPORTS)/cts $(OPENROAD) $(SCRIPTS)/cts.tcl)
 
 route: cts
-	$(call stage,route,6_3_route.odb,$(FLOW_DIR)/cts.hash $(BACKEND_COMMON) $(SCRIPTS)/route.tcl $(SCRIPTS)/detail_route.tcl,$(BACKEND_SETTINGS),\
+	$(call stage,route,6_3_route.odb,$(FLOW_DIR)/cts.hash $(BACKEND_COMMON) $(SCRIPTS)/route.tcl $(SCRIPTS)/detail_route.tcl $(SCRIPTS)/scan_links.tcl,$(BACKEND_SETTINGS),\
 		export INPUT_DB=$(FLOW_DIR)/6_1_cts.odb GLOBAL_ROUTE_DB=$(FLOW_DIR)/6_2_global_route.odb \
 		OUTPUT_DB=$(FLOW_DIR)/6_3_route.odb REPORT_DIR=$(REPORTS)/route; \
 		$(OPENROAD) $(SCRIPTS)/route.tcl && $(OPENROAD) $(SCRIPTS)/detail_route.tcl)
@@ -48,7 +49,7 @@ finish: route
 # database, DEF, netlist, GDS and SPEF from it. Its extracted hold checks time the
 # shift mode too, so the shift constraints are among its inputs.
 eco: finish
-	$(call stage,eco,6_5_eco.odb,$(FLOW_DIR)/finish.hash $(BACKEND_COMMON) $(SCRIPTS)/eco.tcl \
+	$(call stage,eco,6_5_eco.odb,$(FLOW_DIR)/finish.hash $(BACKEND_COMMON) $(SCRIPTS)/eco.tcl $(SCRIPTS)/scan_links.tcl \
 		constraints/gyeongju_pme.shift.sdc $(wildcard $(ECO_PARASITICS)/*.spef),$(BACKEND_SETTINGS),\
 		INPUT_DB=$(FLOW_DIR)/6_4_finish.odb OUTPUT_DB=$(FLOW_DIR)/6_5_eco.odb \
 		SIGNOFF_PARASITICS=$(or $(ECO_PARASITICS),none) ROUTED_SPEF=$(FLOW_DIR)/6_4_finish.spef \

@@ -57,15 +57,16 @@ export CTS_SETUP_MARGIN = 170
 export ROUTE_SETUP_MARGIN = 160
 
 # Hold repair margins
-# Timing the block flat inside a chip reads hold 4 to 6 ps worse than the
-# block alone, so every endpoint keeps at least 10 ps at the fast corner.
-# Detailed routing took about 9 ps of fast-corner hold from the global-route
-# estimate in run release, so the margins fall from 30 ps at the tree to
-# 25 ps at global routing and 15 ps on the extracted layout in the ECO. The
-# values are in ps.
-export CTS_HOLD_MARGIN = 30
-export ROUTE_HOLD_MARGIN = 25
-export ECO_HOLD_MARGIN = 15
+# The specification asks for 10 ps of hold at every corner after routing.
+# Release 1.1 lost 15 ps (fast) and 33 ps (slow) of hold from the tree's
+# placement estimate to the global routes, and 6 ps (fast) and 11 ps (slow)
+# more on the extracted layout. Repair at the tree therefore mends only real
+# misses, global routing lifts every endpoint to 22 ps at both corners, and
+# the ECO holds 12 ps on the extracted layout at both corners. The values are
+# in ps.
+export CTS_HOLD_MARGIN = 0
+export ROUTE_HOLD_MARGIN = 22
+export ECO_HOLD_MARGIN = 12
 
 # Routing
 # M1 carries the cell pins, so signals start on M2. M8 and M9 belong to the

@@ -38,6 +38,16 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 workload = "test=workload"
 
+# Release 1.2 area recovery: standard-cell area and workload power no higher
+# than the targets set against Release 1.1 (5,629.7 um2 and 75.7 mW)
+[[goal]]
+figure = "cell_area_um2"
+max = 5250
+
+[[goal]]
+figure = "power_mw"
+max = 75.7
+
 # Clock-domain crossings of the control port
 [[crossing]]
 scheme = "synchroniser"

@@ -87,6 +87,9 @@ proc clock_arrival {inst} {
     return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
 }
 
+source [file dirname [info script]]/clock_balance.tcl
+source [file dirname [info script]]/scan_links.tcl
+
 # Read both corners
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 define_corners slow fast
@@ -131,6 +134,7 @@ puts "cts: building the clock trees"
 clock_tree_synthesis \
     -sink_clustering_enable \
     -repair_clock_nets \
+    -dont_use_dummy_load \
     -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
@@ -189,13 +193,13 @@ foreach entry $sram_pins {
 # above the 60 ps allowed.
 repair_clock_nets -max_wire_length 40
 
-# Give a leaf whose clock pins lie far from its driver a buffer among them
+# Upsize the driver of a leaf whose clock pins lie far from it
 # A gated tree's last branch point can sit 30 um from its few registers, and
 # such leaves reached 78 ps of clock-pin slew at the typical corner in run
-# closure_first. Buffering every clock wire over 20 um instead delayed the
-# gated trees and left hold 258 ps short after the tree, so only these leaves
-# get a buffer, at the centroid of their clock pins.
-set split 0
+# closure_first. A buffer among those pins, as Release 1.1 placed it, added a
+# stage and left its registers 30 to 45 ps late, so the driver takes the
+# largest size instead and the leaf keeps its depth.
+set upsized 0
 foreach net [$block getNets] {
     set driver ""
     set sinks {}
@@ -211,34 +215,29 @@ foreach net [$block getNets] {
     }
     lassign [$driver getLocation] driver_x driver_y
     set far 0
-    set sum_x 0
-    set sum_y 0
     foreach iterm $sinks {
         lassign [[$iterm getInst] getLocation] x y
         set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
-        incr sum_x $x
-        incr sum_y $y
     }
-    if {$far <= [ord::microns_to_dbu 20.0]} {
-        continue
+    if {$far > [ord::microns_to_dbu 20.0]} {
+        $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+        incr upsized
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clksplit_$split]
-    set leaf [odb::dbNet_create $block clksplit_net_$split]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $leaf
-    foreach iterm $sinks {
-        $iterm disconnect
-        $iterm connect $leaf
-    }
-    $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s, %d clock pins up to %.1f um from %s, buffered by clksplit_%d" \
-        [$net getName] [llength $sinks] [ord::dbu_to_microns $far] [$driver getName] $split]
-    incr split
 }
+puts "cts: $upsized leaf drivers with far clock pins upsized"
+
+# Balance the gated trees with the free-running tree
+# The tree builder hangs each clock gate on the macro tree and delays the
+# register tree to match, but a gated tree's own depth still left its
+# registers up to 150 ps after the free-running ones in Release 1.1. Each
+# gate, each late or early branch and each SRAM clock pin moves to a tap of
+# its own tree whose arrival makes up the difference, and single register
+# clock pins move to a nearby leaf that arrives on time.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+balance_clock clk 8
 global_connect
-puts "cts: $split far leaves buffered"
 
 # Legalize the tree buffers
 detailed_placement
@@ -324,6 +323,11 @@ if {$moved > 0} {
     estimate_parasitics -placement
 }
 
+# Stitch the scan chains again on the built tree
+restitch_scan_chains
+global_connect
+estimate_parasitics -placement
+
 # Free the scan enable so that shift paths get hold repair. Its setup is
 # left out, since the enable only settles between shift and capture and
 # shift runs at 10 ns.
@@ -335,7 +339,16 @@ report_slack "constrained"
 # Repair setup, then hold at both corners
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
+
+# Repair scan links on their scan inputs first, so that the general hold
+# repair finds only functional endpoints to mend
+set hold_margin $::env(CTS_HOLD_MARGIN)
+repair_scan_links $hold_margin HB4xp67_ASAP7_75t_R -placement
+repair_timing -hold -hold_margin $hold_margin -verbose
+while {[unshare_hold_buffers] > 0} {
+    estimate_parasitics -placement
+}
+repair_scan_links $hold_margin HB4xp67_ASAP7_75t_R -placement
 
 # Place the repair buffers
 detailed_placement

@@ -56,6 +56,8 @@ proc next_size {master} {
     return $best
 }
 
+source [file dirname [info script]]/scan_links.tcl
+
 # Read both corners
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 define_corners slow fast
@@ -129,11 +131,11 @@ read_spef -corner fast $fast_spef
 # changed on estimates: its last figure was 16.5 ps or more at every endpoint,
 # yet an SRAM write-data pin that read 61.9 ps before the ECO read 9.9 ps once
 # routed and extracted. This check extracts the database in a session of its
-# own, times the fast corner alone, as sign-off times one corner at a time,
-# and lists every hold endpoint under the ECO margin (path slacks in the SDC's
-# ps, the worst slack in seconds). It times the func mode, then the shift mode
-# on the same parasitics in a second session, and takes each endpoint's worse
-# slack of the two.
+# own, times one corner in a session, as sign-off does, and lists every hold
+# endpoint under the ECO margin (path slacks in the SDC's ps, the worst slack
+# in seconds). It times the func and shift modes at the fast corner and then
+# at the slow one, where the clock's skew is largest, on the same parasitics,
+# and takes each endpoint's worst slack of the four.
 #
 # In the shift mode the clock gates' GCLK arcs carry the enable condition
 # (ENA) + (!ENA * SE); with scan_en held at 1 the timer keeps only their
@@ -144,43 +146,48 @@ set shift_sdc [file join [file dirname $::env(SDC_FILE)] gyeongju_pme.shift.sdc]
 if {![file exists $shift_sdc]} {
     error "eco: no shift constraints $shift_sdc"
 }
-set shift_libs {}
 set dropped 0
-foreach library $::env(FAST_LIBS) {
-    if {[string match *SEQ*.lib $library]} {
-        set source [open $library]
-        set text [read $source]
-        close $source
-        incr dropped [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $text {} text]
-        set library $report_dir/shift_[file tail $library]
-        set target [open $library w]
-        puts -nonewline $target $text
-        close $target
+foreach corner {fast slow} {
+    set libraries [expr {$corner eq "fast" ? $::env(FAST_LIBS) : $::env(SLOW_LIBS)}]
+    set shift_libs($corner) {}
+    foreach library $libraries {
+        if {[string match *SEQ*.lib $library]} {
+            set source [open $library]
+            set text [read $source]
+            close $source
+            incr dropped [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $text {} text]
+            set library $report_dir/shift_[file tail $library]
+            set target [open $library w]
+            puts -nonewline $target $text
+            close $target
+        }
+        lappend shift_libs($corner) $library
     }
-    lappend shift_libs $library
 }
 if {$dropped == 0} {
     error "eco: no clock gate arc condition found to drop in the sequential libraries"
 }
 
-proc hold_session {db_file label mode} {
+proc hold_session {db_file label mode corner} {
     global report_dir shift_sdc shift_libs
     set spef $report_dir/eco_check_$label.spef
-    set name eco_check_${label}_$mode
+    set name eco_check_${label}_${mode}_$corner
+    set libraries [expr {$corner eq "fast" ? $::env(FAST_LIBS) : $::env(SLOW_LIBS)}]
     set list_file $report_dir/$name.txt
     set script [open $report_dir/$name.tcl w]
     puts $script "source $::env(PLATFORM_DIR)/liberty_suppressions.tcl"
     if {$mode eq "func"} {
-        puts $script "foreach library {$::env(FAST_LIBS)} { read_liberty \$library }"
-        puts $script "read_db [file normalize $db_file]"
+        puts $script "foreach library {$libraries} { read_liberty \$library }"
+        set sdc $::env(SDC_FILE)
+    } else {
+        puts $script "foreach library {$shift_libs($corner)} { read_liberty \$library }"
+        set sdc $shift_sdc
+    }
+    puts $script "read_db [file normalize $db_file]"
+    if {$mode eq "func" && $corner eq "fast"} {
         puts $script "define_process_corner -ext_model_index 0 X"
         puts $script "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
         puts $script "write_spef [file normalize $spef]"
-        set sdc $::env(SDC_FILE)
-    } else {
-        puts $script "foreach library {$shift_libs} { read_liberty \$library }"
-        puts $script "read_db [file normalize $db_file]"
-        set sdc $shift_sdc
     }
     puts $script "read_spef [file normalize $spef]"
     puts $script "set ::clock_tree_built 1"
@@ -189,7 +196,7 @@ proc hold_session {db_file label mode} {
     puts $script "set ends \[find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack -slack_max $::env(ECO_HOLD_MARGIN)\]"
     puts $script "foreach end \$ends { puts \$out \"\[format %.2f \[get_property \$end slack\]\] \[get_full_name \[get_property \$end endpoint\]\]\" }"
     puts $script "close \$out"
-    puts $script "puts \"eco_check: worst fast hold \[format %.2f \[expr {\[sta::worst_slack_scene \[sta::cmd_scene\] min\] * 1e12}\]\] ps\""
+    puts $script "puts \"eco_check: worst $corner hold \[format %.2f \[expr {\[sta::worst_slack_scene \[sta::cmd_scene\] min\] * 1e12}\]\] ps\""
     close $script
     file delete -force $list_file
     exec openroad -no_init -exit -threads $::env(NUM_CORES) $report_dir/$name.tcl > $report_dir/$name.log 2>@ stderr
@@ -199,7 +206,7 @@ proc hold_session {db_file label mode} {
     set log [open $report_dir/$name.log]
     set text [read $log]
     close $log
-    if {![regexp {eco_check: worst fast hold (\S+) ps} $text -> worst]} {
+    if {![regexp {eco_check: worst \S+ hold (\S+) ps} $text -> worst]} {
         error "eco: the hold check $label in mode $mode reported no worst slack"
     }
     set misses {}
@@ -210,15 +217,15 @@ proc hold_session {db_file label mode} {
         }
     }
     close $file
-    puts [format "eco: check %-8s %-5s worst fast hold %6.1f ps on extracted parasitics, %d endpoints under %s ps" \
-        $label $mode $worst [llength $misses] $::env(ECO_HOLD_MARGIN)]
+    puts [format "eco: check %-8s %-5s worst %s hold %6.1f ps on extracted parasitics, %d endpoints under %s ps" \
+        $label $mode $corner $worst [llength $misses] $::env(ECO_HOLD_MARGIN)]
     return $misses
 }
 
 proc hold_check {db_file label} {
     set worst {}
-    foreach mode {func shift} {
-        foreach miss [hold_session $db_file $label $mode] {
+    foreach {mode corner} {func fast shift fast func slow shift slow} {
+        foreach miss [hold_session $db_file $label $mode $corner] {
             lassign $miss slack pin
             if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
                 dict set worst $pin $slack
@@ -230,7 +237,7 @@ proc hold_check {db_file label} {
         lappend misses [list $slack $pin]
     }
     set misses [lsort -real -index 0 $misses]
-    puts [format "eco: check %-8s both modes, %d endpoints under %s ps" $label [llength $misses] $::env(ECO_HOLD_MARGIN)]
+    puts [format "eco: check %-8s both modes and corners, %d endpoints under %s ps" $label [llength $misses] $::env(ECO_HOLD_MARGIN)]
     foreach miss [lrange $misses 0 9] {
         puts [format "eco:   %6.1f ps  %s" {*}$miss]
     }
@@ -334,6 +341,9 @@ global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+while {[unshare_hold_buffers] > 0} {
+    estimate_parasitics -global_routing
+}
 
 # Upsize the drivers of nets that still break their slew limit
 # repair_design judges slew on its own model of the wire and passes some long

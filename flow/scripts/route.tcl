@@ -21,6 +21,8 @@ proc legalize_and_reroute {report} {
     global_route -end_incremental -congestion_report_file $report
 }
 
+source [file dirname [info script]]/scan_links.tcl
+
 # Read both corners
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 define_corners slow fast
@@ -72,8 +74,15 @@ legalize_and_reroute $report_dir/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
 # Repair setup, then hold at both corners
+# Scan links get their delay on the scan input alone, as at the tree.
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+set hold_margin $::env(ROUTE_HOLD_MARGIN)
+repair_scan_links $hold_margin HB4xp67_ASAP7_75t_R -global_routing
+repair_timing -hold -hold_margin $hold_margin -verbose
+while {[unshare_hold_buffers] > 0} {
+    estimate_parasitics -global_routing
+}
+repair_scan_links $hold_margin HB4xp67_ASAP7_75t_R -global_routing
 legalize_and_reroute $report_dir/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 report_slack "repaired"
