@@ -1,6 +1,7 @@
 # Hold buffers of the routed block by what they feed
 #
-# The repair stages name their hold buffers holdN and the ECO names its own
+# The repair stages name their hold buffers holdN, the clock tree stage names
+# scan_holdN those it puts on a scan link alone, and the ECO names its own
 # eco_holdN, each inside the module of the path it mends. This report follows
 # every hold buffer forward, through any further hold buffers, to the pins that
 # it finally drives, and sorts it by the kinds of those pins:
@@ -13,6 +14,10 @@
 #   port            an output port of the block
 # A buffer whose fanout reaches several kinds is listed under each of them,
 # joined by "+". It reads the database only; timing is not redone here.
+#
+# No hold buffer may feed a scan input and a functional kind (logic, flop data,
+# clock gate, SRAM or port) together, because the delay that a scan link needs
+# for hold then lies on a functional path too.
 
 proc fail {message} {
     puts "hold_buffers: FAIL, $message"
@@ -28,10 +33,19 @@ read_db $db_file
 set block [ord::get_db_block]
 puts "hold_buffers: $db_file"
 
+# Apply a deliberate fault when asked, to show that the check fails
+if {[info exists ::env(CHECK_PATCH)]} {
+    puts "hold_buffers: applying $::env(CHECK_PATCH)"
+    source $::env(CHECK_PATCH)
+}
+
 proc hold_origin {name} {
     set leaf [lindex [split $name /] end]
     if {[regexp {^hold\d+$} $leaf]} {
         return repair
+    }
+    if {[regexp {^scan_hold\d+$} $leaf]} {
+        return "scan link"
     }
     if {[regexp {^eco_hold\d+$} $leaf]} {
         return eco
@@ -107,8 +121,8 @@ foreach inst [$block getInsts] {
         continue
     }
     set master [[$inst getMaster] getName]
-    if {![string match BUF* $master]} {
-        fail "[$inst getName] is a $master, not a buffer"
+    if {![regexp {^(BUF|HB\d)} $master]} {
+        fail "[$inst getName] is a $master, not a buffer or hold cell"
     }
     incr count
     dict incr origins $origin
@@ -136,10 +150,12 @@ if {$count == 0} {
     fail "no hold buffer in $db_file"
 }
 
-set cells [llength [$block getInsts]]
-puts [format "hold_buffers: %d hold buffers (%d of the repair stages, %d of the ECO) in %d chains" \
-    $count [expr {[dict exists $origins repair] ? [dict get $origins repair] : 0}] \
-    [expr {[dict exists $origins eco] ? [dict get $origins eco] : 0}] $heads]
+set origin_counts {}
+foreach origin {repair "scan link" eco} {
+    lappend origin_counts [expr {[dict exists $origins $origin] ? [dict get $origins $origin] : 0}]
+}
+puts [format "hold_buffers: %d hold buffers (%d of the repair stages, %d on scan links, %d of the ECO) in %d chains" \
+    $count {*}$origin_counts $heads]
 puts "hold_buffers: by what they feed"
 foreach class [lsort [dict keys $classes]] {
     set number [dict get $classes $class]
@@ -149,4 +165,25 @@ puts "hold_buffers: by cell"
 foreach master [lsort [dict keys $masters]] {
     puts [format "   %6d  %s" [dict get $masters $master] $master]
 }
-puts "hold_buffers: done"
+
+# Count the buffers that feed a scan input and functional pins together
+set mixed 0
+foreach class [dict keys $classes] {
+    set kinds [split $class +]
+    if {"scan input" ni $kinds} {
+        continue
+    }
+    foreach kind {logic "flop data" "clock gate" SRAM port} {
+        if {$kind in $kinds} {
+            incr mixed [dict get $classes $class]
+            break
+        }
+    }
+}
+set logic_scan [expr {[dict exists $classes "logic+scan input"] ? [dict get $classes "logic+scan input"] : 0}]
+puts "hold_buffers: $logic_scan feed logic+scan input"
+puts "hold_buffers: $mixed feed a scan input and functional pins, limit 0"
+if {$mixed > 0} {
+    fail "$mixed hold buffers feed a scan input and functional pins"
+}
+puts "hold_buffers: PASS, no hold buffer feeds a scan input and functional pins"

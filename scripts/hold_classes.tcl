@@ -1,4 +1,4 @@
-# Hold endpoint classes at the fast corner
+# Hold endpoint classes by corner
 
 proc setting {name default} {
     return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
@@ -13,32 +13,38 @@ set flow_dir [setting FLOW_DIR build/flow]
 set signoff_dir [setting SIGNOFF_DIR build/signoff]
 set work_dir [setting HOLD_WORK_DIR build/notes]
 set mode [setting HOLD_MODE func]
+set corner [setting HOLD_CORNER FF]
 set listed 20
 set thin_ps 20.0
+set floor_ps 10.0
 file mkdir $work_dir
 
 # Find the inputs
 set db_file $flow_dir/6_final.odb
 set sdc_file constraints/gyeongju_pme.$mode.sdc
-set spef_files [glob -nocomplain -directory $signoff_dir/parasitics *FF*.spef]
-foreach file [list $db_file $sdc_file] {
+set spef_file $signoff_dir/parasitics/$corner.spef
+set library_lists {SS SLOW_LIBS TT TYPICAL_LIBS FF FAST_LIBS}
+if {![dict exists $library_lists $corner]} {
+    fail "corner $corner is none of SS, TT and FF"
+}
+set library_list [dict get $library_lists $corner]
+if {[setting $library_list ""] eq ""} {
+    fail "$library_list is not set"
+}
+foreach file [list $db_file $sdc_file $spef_file {*}$::env($library_list)] {
     if {![file exists $file]} {
         fail "no $file"
     }
 }
-if {[llength $spef_files] != 1} {
-    fail "expected one FF SPEF in $signoff_dir/parasitics, found [llength $spef_files]"
-}
-set spef_file [lindex $spef_files 0]
-puts "hold_classes: mode $mode, database $db_file, parasitics $spef_file"
+puts "hold_classes: mode $mode, corner $corner, database $db_file, parasitics $spef_file"
 
-# Read the fast libraries
+# Read the corner's libraries
 # The enable condition is dropped from the clock gates' GCLK arcs. With
 # scan_en held at 1 the timer otherwise keeps only the conditional falling arc,
 # and no rising edge reaches the gated flops in shift mode.
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 set patched 0
-foreach library $::env(FAST_LIBS) {
+foreach library $::env($library_list) {
     if {[string match *SEQ*.lib $library]} {
         set source [open $library]
         set text [read $source]
@@ -52,7 +58,7 @@ foreach library $::env(FAST_LIBS) {
     read_liberty $library
 }
 if {$patched == 0} {
-    fail "no clock gate arc condition found to drop in the SEQ libraries"
+    fail "no clock gate arc condition found to drop in the $corner SEQ libraries"
 }
 
 # Read the routed design, its parasitics and the mode
@@ -207,7 +213,7 @@ set path_ends [find_timing_paths -path_delay min -group_path_count 1000000 -endp
 if {[llength $path_ends] == 0} {
     fail "no hold endpoints in mode $mode"
 }
-puts "hold_classes: [llength $path_ends] hold endpoints"
+puts "hold_classes: [llength $path_ends] hold endpoints, worst [format %.1f [get_property [lindex $path_ends 0] slack]] ps"
 
 # Classify each endpoint
 set classes {{SRAM pins} {port registers} synchronizers {lane stages} {scan paths} other}
@@ -266,4 +272,17 @@ puts ""
 if {$unclassified > 0} {
     fail "$unclassified endpoints fit no class"
 }
-puts "hold_classes: PASS, mode $mode"
+
+# Hold every class to the floor
+set short {}
+foreach class $classes {
+    if {![dict exists $worst $class]} {
+        lappend short "$class has no endpoints"
+    } elseif {[lindex [dict get $worst $class] 0] < $floor_ps} {
+        lappend short [format "%s keeps %.1f ps" $class [lindex [dict get $worst $class] 0]]
+    }
+}
+if {[llength $short] > 0} {
+    fail "mode $mode at $corner, [join $short {, }], floor $floor_ps ps"
+}
+puts "hold_classes: PASS, mode $mode at $corner, every class keeps $floor_ps ps"

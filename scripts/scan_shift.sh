@@ -5,18 +5,15 @@ cd "$(dirname "$0")/.."
 
 flow_dir="${FLOW_DIR:-build/flow}"
 netlist="${SCAN_NETLIST:-$flow_dir/6_final.v}"
-work=build/scan_shift
+work="${SCAN_WORK_DIR:-build/scan_shift}"
 mkdir -p "$work/cells"
 [ -f "$netlist" ] || { echo "scan: FAIL, no netlist $netlist"; exit 1; }
 bash scripts/asap7_cells.sh "$work/cells"
 
-# Take the chain lengths from the scan stage
-lengths=""
-for chain in 0 1 2 3 4 5 6 7 8; do
-    length=$(awk -v chain="$chain" '$1 == "chain" && $2 == chain ":" {print $3}' "$flow_dir/scan.log")
-    [ -n "$length" ] || { echo "scan: FAIL, no length of chain $chain in $flow_dir/scan.log"; exit 1; }
-    lengths="$lengths +length$chain=$length"
-done
+# Take the chain lengths from the netlist's own scan connections
+tclsh scripts/scan_chains.tcl "$netlist" | tee "$work/chains.log" || {
+    echo "scan: FAIL, the scan chains of $netlist do not trace"; exit 1; }
+lengths=$(awk '$1 == "scan_chains:" && $2 == "chain" {printf " +length%d=%d", $3, $4}' "$work/chains.log")
 echo "scan: netlist $netlist, lengths$lengths"
 
 # Build with the kit's cells and the memory models

@@ -62,9 +62,10 @@ ci: model-test cases-check function xprop-test ci-flow early
 test: ci
 
 # Everything, from a clean checkout to GDS and the full sign-off
+# The own checks run on with -k, so that one miss still lets every other check report
 signoff: views
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out build/signoff
-	$(MAKE) own-checks
+	$(MAKE) -k own-checks
 
 # Bad bank traces for the latency script: a late write in the workload, a late
 # write after the spectral-pass reset of reset_core, and the write lost at the
@@ -98,14 +99,21 @@ lane-latency-test: lane-latency
 	$(call expect_latency_fail,$(LATENCY_DIR)/lost_write_before_reset,1,never written,lane-latency-test)
 	@echo "lane-latency-test: failed as expected on late and lost writes"
 
-# Scan shift through every chain of the final netlist, and its failure on a wrong chain length
+# Scan shift through every chain of the final netlist, and its failure on a
+# wrong chain length and on a netlist with one scan input cut from its chain
+SCAN_DIR := build/scan_shift
 scan-shift:
-	bash scripts/scan_shift.sh
+	SCAN_WORK_DIR=$(SCAN_DIR) bash scripts/scan_shift.sh
 scan-shift-test: scan-shift
-	@if bash scripts/scan_shift.sh +length0=1 > build/scan_shift/wrong_length.log 2>&1; then \
+	@if SCAN_WORK_DIR=$(SCAN_DIR) bash scripts/scan_shift.sh +length0=1 > $(SCAN_DIR)/wrong_length.log 2>&1; then \
 		echo "scan-shift-test: the test passed a wrong chain length"; exit 1; fi
-	@grep "^scan: FAIL" build/scan_shift/wrong_length.log
+	@grep "^scan: FAIL" $(SCAN_DIR)/wrong_length.log
 	@echo "scan-shift-test: failed as expected on a wrong chain length"
+	@sed '0,/\.SI([^)]*)/s//.SI(cut_link)/' $(FLOW_DIR)/6_final.v > $(SCAN_DIR)/cut_link.v
+	@if tclsh scripts/scan_chains.tcl $(SCAN_DIR)/cut_link.v > $(SCAN_DIR)/cut_link.log 2>&1; then \
+		echo "scan-shift-test: the trace passed a chain with a cut link"; exit 1; fi
+	@grep "^scan_chains: FAIL, chain .* is broken" $(SCAN_DIR)/cut_link.log
+	@echo "scan-shift-test: failed as expected on a cut link"
 
 # SLVT share of the final layout, and its failure with every cell on SLVT
 vt-share:
@@ -117,7 +125,7 @@ vt-share-test:
 	@echo "vt-share-test: failed as expected on an all-SLVT layout"
 
 # The project's own checks on the final layout
-own-checks: xprop-test xprop-netlist lane-latency-test lane-latency-netlist-test scan-shift-test vt-share vt-share-test stage-slack clock-report netlist-latency-figures hold-classes hold-buffers hold-buffers-test drc-markers view-check view-check-test
+own-checks: xprop-test xprop-netlist lane-latency-test lane-latency-netlist-test scan-shift-test vt-share vt-share-test stage-slack clock-report clock-report-test netlist-latency-figures hold-classes hold-buffers hold-buffers-test cell-count cell-count-test drc-markers view-check view-check-test
 
 # Lane latency on the bank pins in netlist simulation, and the script's failure
 # on late and lost writes
@@ -215,14 +223,27 @@ bank-conflict-test: $(BENCH_DIR)/obj/Vpme_tb $(BENCH_DIR)/conflict/Vbench_bank_c
 NOTES_DIR := build/notes
 SIGNOFF_OUT ?= build/signoff
 .PHONY: hold-classes hold-classes-test hold-buffers hold-buffers-test drc-markers drc-markers-test pin-map
+.PHONY: cell-count cell-count-test clock-report-test
 
+# Hold classes in both modes at every corner. Every pair runs even after a
+# failure, so that one run shows them all.
+HOLD_CORNERS := SS TT FF
 hold-classes:
 	@mkdir -p $(NOTES_DIR)
-	@for mode in func shift; do \
-		FLOW_DIR=$(FLOW_DIR) SIGNOFF_DIR=$(SIGNOFF_OUT) HOLD_MODE=$$mode HOLD_WORK_DIR=$(NOTES_DIR) \
-			$(OPENROAD) scripts/hold_classes.tcl 2>&1 | grep -v "STA-1010" | tee $(NOTES_DIR)/hold_classes_$$mode.log; \
-		grep -q "^hold_classes: PASS" $(NOTES_DIR)/hold_classes_$$mode.log; \
-	done
+	@failed=""; \
+	for corner in $(HOLD_CORNERS); do \
+		for mode in func shift; do \
+			log=$(NOTES_DIR)/hold_classes_$${mode}_$$corner.log; \
+			echo "hold-classes: mode $$mode at $$corner, log in $$log"; \
+			if ! FLOW_DIR=$(FLOW_DIR) SIGNOFF_DIR=$(SIGNOFF_OUT) HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_WORK_DIR=$(NOTES_DIR) \
+				$(OPENROAD) scripts/hold_classes.tcl 2>&1 | grep -v "STA-1010" | tee $$log || \
+				! grep -q "^hold_classes: PASS" $$log; then \
+				failed="$$failed $$mode/$$corner"; \
+			fi; \
+		done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "hold-classes: FAIL in$$failed"; exit 1; fi; \
+	echo "hold-classes: PASS in both modes at $(HOLD_CORNERS)"
 
 # Show that the hold classes fail with no parasitics and with parasitics of another design
 hold-classes-test:
@@ -240,12 +261,12 @@ hold-classes-test:
 	@echo "hold-classes-test: both bad inputs failed as expected"
 
 # The hold buffers by what they feed, and the report's failure on the placed
-# database, which has none
+# database, which has none, and on a scan link buffer that also drives a gate
 hold-buffers:
 	@mkdir -p $(NOTES_DIR)
-	@FLOW_DIR=$(FLOW_DIR) $(OPENROAD) scripts/hold_buffers.tcl > $(NOTES_DIR)/hold_buffers.log 2>&1; \
-		status=$$?; grep "^hold_buffers\|^   " $(NOTES_DIR)/hold_buffers.log; exit $$status
-	@grep -q "^hold_buffers: done" $(NOTES_DIR)/hold_buffers.log
+	@status=0; FLOW_DIR=$(FLOW_DIR) $(OPENROAD) scripts/hold_buffers.tcl > $(NOTES_DIR)/hold_buffers.log 2>&1 || status=$$?; \
+		grep "^hold_buffers\|^   " $(NOTES_DIR)/hold_buffers.log; exit $$status
+	@grep -q "^hold_buffers: PASS" $(NOTES_DIR)/hold_buffers.log
 
 hold-buffers-test:
 	@mkdir -p $(NOTES_DIR)
@@ -254,6 +275,37 @@ hold-buffers-test:
 		echo "hold-buffers-test: the report passed on the placed database"; exit 1; fi
 	@grep "^hold_buffers: FAIL" $(NOTES_DIR)/hold_buffers_placed.log
 	@echo "hold-buffers-test: failed as expected on a database without hold buffers"
+	@if FLOW_DIR=$(FLOW_DIR) CHECK_PATCH=tests/cases/hold_scan_link_drives_logic.tcl $(OPENROAD) scripts/hold_buffers.tcl \
+		> $(NOTES_DIR)/hold_buffers_mixed.log 2>&1; then \
+		echo "hold-buffers-test: the check passed a scan link buffer that drives a gate"; exit 1; fi
+	@grep "^hold_buffers: scan_hold.* drives" $(NOTES_DIR)/hold_buffers_mixed.log
+	@grep "^hold_buffers: FAIL, .* feed a scan input and functional pins" $(NOTES_DIR)/hold_buffers_mixed.log
+	@echo "hold-buffers-test: failed as expected on a scan link buffer that drives a gate"
+
+# Placed cells by class, and the check's failure with hold buffers added over the limit
+cell-count:
+	@mkdir -p $(NOTES_DIR)
+	@CHECK_DB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/cell_count.tcl 2>&1 | grep "^cell_count\|^   " | tee $(NOTES_DIR)/cell_count.log
+	@grep -q "^cell_count: PASS" $(NOTES_DIR)/cell_count.log
+
+cell-count-test:
+	@mkdir -p $(NOTES_DIR)
+	@if CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_PATCH=tests/cases/cell_count_extra_hold.tcl $(OPENROAD) scripts/cell_count.tcl \
+		> $(NOTES_DIR)/cell_count_extra_hold.log 2>&1; then \
+		echo "cell-count-test: the check passed a layout with hold buffers over the limit"; exit 1; fi
+	@grep "^cell_count: .* hold buffers added" $(NOTES_DIR)/cell_count_extra_hold.log
+	@grep "^cell_count: FAIL, .* placed cells, above" $(NOTES_DIR)/cell_count_extra_hold.log
+	@echo "cell-count-test: failed as expected with hold buffers over the limit"
+
+# Show that the clock report fails with one clk leaf 200 ps late at slow
+clock-report-test:
+	@mkdir -p $(NOTES_DIR)
+	@if INPUT_DB=$(FLOW_DIR)/6_final.odb SLOW_SPEF=$(FLOW_DIR)/6_final.spef FAST_SPEF=$(FLOW_DIR)/6_final.spef \
+		CHECK_PATCH=tests/cases/clock_late_leaf.tcl $(OPENROAD) scripts/clock_report.tcl > $(NOTES_DIR)/clock_late_leaf.log 2>&1; then \
+		echo "clock-report-test: the report passed a clk leaf 200 ps late"; exit 1; fi
+	@grep "^clock_report: the wire .* 200 ps" $(NOTES_DIR)/clock_late_leaf.log
+	@grep "^clock_report: FAIL, clk spread at slow" $(NOTES_DIR)/clock_late_leaf.log
+	@echo "clock-report-test: failed as expected with a clk leaf 200 ps late"
 
 pin-map:
 	FLOW_DIR=$(FLOW_DIR) $(OPENROAD) scripts/pin_map.tcl

@@ -204,7 +204,7 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs the block off.
 | `make views` | hand-off views: LEF, Liberty at SS and at FF, netlist, SPEF, SDC and GDS in `build/flow/views` |
 | `make views-commit` | copy the LEF, Liberty and SDC views of the build into `views/` |
 | `make view-check` | the timing views against flat timing in a small test chip (`make view-check-test`: its failing cases) |
-| `make hold-classes` | the worst FF hold endpoints by class (`SIGNOFF_OUT=` the sign-off's folder) |
+| `make hold-classes` | the worst hold endpoints by class in both modes at SS, TT and FF, each class held to 10 ps (`SIGNOFF_OUT=` the sign-off's folder) |
 | `make hold-buffers` | the hold buffers of the final layout by what they feed (`make hold-buffers-test`: its failing case) |
 | `make drc-markers` | where the markers of the rules that the sign-off does not judge lie |
 | `make pin-map` | pin map, supply straps and scan chains of the final layout |
