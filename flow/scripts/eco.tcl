@@ -453,7 +453,12 @@ proc route_changed {} {
             detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
             break
         }
-        set blocked_inst [$block findInst [string map {\\ ""} $blocked]]
+        # The database keeps the escapes of a name with brackets, so the name
+        # is looked up as the router printed it and then without them
+        set blocked_inst [$block findInst $blocked]
+        if {$blocked_inst eq "NULL"} {
+            set blocked_inst [$block findInst [string map {\\ ""} $blocked]]
+        }
         if {$blocked_inst eq "NULL"} {
             error "eco: no instance $blocked for the pin without access"
         }
