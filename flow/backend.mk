@@ -1,6 +1,6 @@
 # Gyeongju-PME back end
 
-# Libraries of both corners, as the platform lists them
+# Libraries of each corner, as the platform lists them
 BACKEND_VT := $(or $(ASAP7_USE_VT),RVT)
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
@@ -49,7 +49,7 @@ finish: route
 # database, DEF, netlist, GDS and SPEF from it. Its extracted hold checks time the
 # shift mode too, so the shift constraints are among its inputs.
 eco: finish
-	$(call stage,eco,6_5_eco.odb,$(FLOW_DIR)/finish.hash $(BACKEND_COMMON) $(SCRIPTS)/eco.tcl $(SCRIPTS)/scan_links.tcl \
+	$(call stage,eco,6_5_eco.odb,$(FLOW_DIR)/finish.hash $(BACKEND_COMMON) $(SCRIPTS)/eco.tcl $(SCRIPTS)/scan_links.tcl $(SCRIPTS)/lane_stages.tcl \
 		constraints/gyeongju_pme.shift.sdc $(wildcard $(ECO_PARASITICS)/*.spef),$(BACKEND_SETTINGS),\
 		INPUT_DB=$(FLOW_DIR)/6_4_finish.odb OUTPUT_DB=$(FLOW_DIR)/6_5_eco.odb \
 		SIGNOFF_PARASITICS=$(or $(ECO_PARASITICS),none) ROUTED_SPEF=$(FLOW_DIR)/6_4_finish.spef \

@@ -1,20 +1,9 @@
 # Lane stage slack table
 
 # Match the registers that end each balanced stage by instance name
-# Lane registers carry their stage number as a suffix. The multipliers'
-# pipeline registers, the feed words and the channel registers are named in full.
-set stages {
-    2  {{^u_feed_\d/(even_word|odd_word)\M}}
-    3  {{u_lane_\d/[A-Za-z_]+_3\M}}
-    4  {{u_lane_\d/[A-Za-z_]+_4\M}}
-    5  {{u_lane_\d/[A-Za-z_]+_5\M} {u_lane_\d/g_multiplier.*u_mult/partial_(sum|carry)\M}}
-    6  {{u_lane_\d/[A-Za-z_]+_6\M} {u_lane_\d/g_multiplier.*u_mult/product\M}}
-    7  {{u_lane_\d/[A-Za-z_]+_7\M}}
-    8  {{u_lane_\d/[A-Za-z_]+_8\M}}
-    9  {{u_lane_\d/result_(low|high|valid|peak)\M}}
-    10 {{^u_channel_\d/write_data\M}}
-}
-set spread_limit 90.0
+source flow/scripts/lane_stages.tcl
+set stages $lane_stages
+set spread_limit $lane_spread_limit
 
 # Read the slow corner
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl

@@ -246,16 +246,19 @@ proc hold_check {db_file label} {
 
 # Judge setup of the lane stages on the same parasitics, slow corner alone
 # The lane stages' routed setup slacks may spread by at most 90 ps (the
-# specification's lane stage table); they sit between about 130 and 195 ps
-# once routed. In run closure_hold detailed routing left two channel
-# write-data registers at 99 and 104 ps, each behind a mux (AO221x1) that
-# drove 17 fF at 224 ps of slew, and the spread at 94 ps. This check lists
-# each register-to-register endpoint under 110 ps at SS with the cell that
-# drives it, and the patch below gives that cell the next size. Paths from
-# ports are left out: their slack is set by the port budgets.
-set setup_floor 110
+# specification's lane stage table). In run closure_hold detailed routing
+# left two channel write-data registers at 99 and 104 ps, each behind a mux
+# (AO221x1) that drove 17 fF at 224 ps of slew, and the spread at 94 ps; in
+# run release_1_2_first the balanced tree lifted stage 2 to 225.1 ps and left
+# one write-data register, on the select of its mux, at 123.0 ps. This check
+# takes the best stage's worst slack, lists each register-to-register
+# endpoint less than 85 ps under it (110 ps at least) at SS with the cell
+# that drives it, and the patch below gives that cell the next size. Paths
+# from ports are left out: their slack is set by the port budgets.
+set setup_floor_least 110
+set setup_spread 85
 proc setup_check {label} {
-    global report_dir setup_floor
+    global report_dir setup_floor_least setup_spread
     set spef $report_dir/eco_check_$label.spef
     set list_file $report_dir/eco_setup_$label.txt
     set script [open $report_dir/eco_setup_$label.tcl w]
@@ -265,8 +268,22 @@ proc setup_check {label} {
     puts $script "read_spef [file normalize $spef]"
     puts $script "set ::clock_tree_built 1"
     puts $script "read_sdc [file normalize $::env(SDC_FILE)]"
+    puts $script "source [file normalize [file join [file dirname [info script]] lane_stages.tcl]]"
+    puts $script "set best -1e9"
+    puts $script "foreach pin \[all_registers -edge_triggered -data_pins\] {"
+    puts $script "    set name \[get_full_name \$pin\]"
+    puts $script "    if {!\[string match */D \$name\]} { continue }"
+    puts $script "    foreach {stage patterns} \$lane_stages { foreach pattern \$patterns { if {\[regexp \$pattern \$name\]} { lappend members(\$stage) \$pin } } }"
+    puts $script "}"
+    puts $script "foreach {stage patterns} \$lane_stages {"
+    puts $script "    set worst 1e9"
+    puts $script "    foreach pin \$members(\$stage) { set slack \[get_property \$pin slack_max\]; if {\$slack ne {} && !\[string match *INF* \$slack\]} { set worst \[expr {min(\$worst, \$slack)}\] } }"
+    puts $script "    set best \[expr {max(\$best, \$worst)}\]"
+    puts $script "}"
+    puts $script "set floor \[expr {max($setup_floor_least, \$best - $setup_spread)}\]"
+    puts $script "puts \"eco_check: best lane stage worst \[format %.2f \$best\] ps, floor \[format %.2f \$floor\] ps\""
     puts $script "set out \[open [file normalize $list_file] w\]"
-    puts $script "set ends \[find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack -slack_max $setup_floor\]"
+    puts $script "set ends \[find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack -slack_max \$floor\]"
     puts $script "foreach end \$ends {"
     puts $script "    if {\[get_property \[get_property \$end startpoint\] is_port\]} { continue }"
     puts $script "    set driver \[get_property \[lindex \[get_property \$end points\] end-1\] pin\]"
@@ -286,6 +303,9 @@ proc setup_check {label} {
     if {![regexp {eco_check: worst slow setup (\S+) ps} $text -> worst]} {
         error "eco: the setup check $label reported no worst slack"
     }
+    if {![regexp {eco_check: best lane stage worst (\S+) ps, floor (\S+) ps} $text -> best floor]} {
+        error "eco: the setup check $label reported no lane stage floor"
+    }
     set misses {}
     set file [open $list_file]
     foreach line [split [read $file] "\n"] {
@@ -294,8 +314,8 @@ proc setup_check {label} {
         }
     }
     close $file
-    puts [format "eco: check %-8s worst slow setup %6.1f ps on extracted parasitics, %d register endpoints under %s ps" \
-        $label $worst [llength $misses] $setup_floor]
+    puts [format "eco: check %-8s worst slow setup %6.1f ps on extracted parasitics, best lane stage %.1f ps, %d register endpoints under %.1f ps" \
+        $label $worst $best [llength $misses] $floor]
     foreach miss [lrange $misses 0 9] {
         puts [format "eco:   %6.1f ps  %s <- %s" {*}$miss]
     }
