@@ -243,3 +243,110 @@ and *Release 1.1*):
 Open: the layout rule markers of the 16 rules that the sign-off does not
 judge (20,303 in run release_1_1, placed by ``make drc-markers``) have no
 waiver, and the SRAM figures rest on typical views only.
+
+Area recovery for Release 1.2
+-----------------------------
+
+Release 1.1 placed 44,734 cells, 7,911 of them hold buffers, against the
+planned 39,000.
+The causes found in its records (C1 to C4) and the findings of the review of
+the recovery's order (A1 to A5) are below, each with the run or check that
+covers it (*Area recovery*, *Release 1.2*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The clock tree is not balanced across its clock gates. At SS ``clk``
+       reached its register and macro pins between 266.4 and 511.4 ps, the
+       read-data registers behind ``u_regs/u_read_gate`` last, and before
+       repair the tree stage read hold at -107.7 ps (SS) and -78.3 ps (FF),
+       so skew set most of the 7,786 hold buffers of the tree stage.
+     - medium
+     - The tree stage moves each clock gate, each late or early branch and
+       each SRAM clock pin to a tap of its own tree whose arrival makes up the
+       difference, moves single register clock pins to a nearby leaf that
+       arrives on time, and upsizes far leaf drivers instead of adding a
+       stage (specification, Clock tree).
+     - ``make clock-report`` (spread and each gated tree) on the release
+       build: 136.8 ps against 245.0 ps in Release 1.1, so the spread target
+       of 100 ps is not met and stays open (run release_1_2).
+   * - C2
+     - The scan chains were stitched by a snake over a rough placement before
+       the tree existed, so consecutive flops of a chain hung on leaves far
+       apart in arrival.
+     - medium
+     - The chains are stitched again after the tree, by leaf and then by
+       placement, nine chains on the same ports, the eight ``clk`` chains
+       564 and 565 flops long (specification, Scan chains).
+     - Scan shift simulation through all nine chains, with the lengths
+       traced in the final netlist; ``make hold-buffers``.
+   * - C3
+     - Hold was repaired against a flat 30 ps margin at the tree and 25 ps at
+       global routing, at both corners and on every endpoint, where the
+       specification asks for 10 ps after routing.
+     - medium
+     - The tree stage repairs only real misses, global routing lifts every
+       endpoint to 22 ps, and the ECO holds 12 ps on the extracted layout at
+       SS and at FF (specification, Hold margin).
+     - ``make hold-classes`` in both modes at SS, TT and FF on the release
+       build: 36.0, 24.5 and 12.4 ps at worst (run release_1_2).
+   * - C4
+     - A scan link's hold buffer went on the shared stem of the flop's
+       output, so it also delayed the functional fanout (1,907 buffers).
+     - medium
+     - Scan links get delay cells on their SI pin alone before the general
+       repair, and a shared hold buffer gives its scan inputs back to its
+       input.
+     - ``make hold-buffers``: no buffer feeds both a scan input and
+       functional pins, against 1,907 in Release 1.1 (run release_1_2).
+   * - A1
+     - The release bar asked for SIGNOFF PASS with nothing open and also let
+       a missed new target stand as an open row, so a miss could be closed
+       only by easing a goal.
+     - medium
+     - A missed new target stays open with its best figure, the release
+       record quotes the verdict that the release run gives, and the README
+       says which target is not met. No goal or script is eased.
+     - The release run and its record.
+   * - A2
+     - The planned 39,000 placed cells came from a run without the 392 spare
+       and tie cells; without every scan-link buffer Release 1.1 still had
+       39,414 cells.
+     - medium
+     - The target is 39,400 placed cells, the plan plus the spare and tie
+       cells, with every tree and repair buffer counted.
+     - ``make cell-count``: 38,541 on the release build, 44,734 on Release
+       1.1's build.
+   * - A3
+     - The scan flop has one output, so a buffer on its scan branch alone
+       still sits on a net that feeds functional logic; read literally,
+       Release 1.1 scored 5,320, not 1,907.
+     - medium
+     - The class is defined by the buffer's output: no hold buffer whose
+       output drives both a scan input and functional logic.
+     - ``make hold-buffers`` on the release build.
+   * - A4
+     - The LVT share rises from 23.5% to about 27.8% when 7,000 buffers go
+       with no cell changing its threshold, and the clock spread mixes early
+       and late derates.
+     - medium
+     - LVT is held as a count (10,492), the spread is taken as the clock
+       report prints it over its 4,525 pins, and each new script gives
+       Release 1.1's figures on Release 1.1's build first.
+     - The before column of *Area recovery*.
+   * - A5
+     - Before repair hold was -107.7 ps at SS and -78.3 ps at FF, because
+       skew grows at SS; margins aimed at the FF floor alone could leave an
+       SS endpoint at +1 ps, which flat timing in the chip turns negative.
+     - high
+     - The 10 ps floor holds at SS, TT and FF in both modes, global routing
+       repairs both corners to 22 ps, and the ECO's extracted check times SS
+       as well as FF.
+     - ``make hold-classes`` at every corner in the release run.

@@ -9,10 +9,11 @@ east edge, and takes its clocks, resets, control port and scan ports on the
 north edge.
 The ports and their protocols are given in *Gyeongju-PME interface*.
 
-Every figure below comes from run release_1_1 (*Release 1.1*), which built
-and signed off the committed views, unless a row says otherwise, and the
-last section names the command that makes each one, so that you can repeat
-it on a later layout.
+Every figure below comes from run release_1_2 (*Release 1.2*), which built
+the committed views and ended in SIGNOFF PASS, unless a section or row says
+otherwise.
+The last section names the command that makes each figure, so that you can
+repeat it on a later layout.
 Figures that rest on the SRAM timing or power models are estimates, because
 both macros have a typical view only.
 
@@ -37,35 +38,80 @@ column when the abutting units' registers must meet those budgets.
      - Mean at the port registers (ps)
    * - ``clk``
      - SS
-     - 266.4
-     - 511.4
-     - 328.2
+     - 243.3
+     - 380.1
+     - 314.0
    * - ``clk``
      - FF
-     - 157.2
-     - 294.3
-     - 197.3
+     - 145.2
+     - 240.3
+     - 189.5
    * - ``cfg_clk``
      - SS
-     - 113.5
-     - 137.1
-     - 124.8
+     - 111.0
+     - 134.9
+     - 122.2
    * - ``cfg_clk``
      - FF
-     - 64.6
-     - 79.6
-     - 71.9
+     - 63.5
+     - 78.7
+     - 70.6
 
-The latest ``clk`` arrivals belong to the register block's read-data
-registers (``u_regs/access_read_data``), which sit behind the read clock gate
-``u_regs/u_read_gate`` with a small tree of their own: at SS the five latest
-reach 509.5 to 511.4 ps.
-Of the 4,525 ``clk`` register and macro clock pins, 3,003 have their latest
-SS arrival between 300 and 350 ps, 1,110 between 350 and 400 ps, 382 between
-400 and 450 ps and 30 above 450 ps (``make clock-report``, run release_1_1).
-They are not port registers (the hold classes count them under "other"), so
-the spread costs only margins inside the block, which the sign-off times on
-the block's own tree; the port budgets count from the mean in the last column.
+The tree stage balances the 24 gated trees of ``clk`` against its
+free-running tree (*Gyeongju-PME specification*, section Clock tree).
+The latest ``clk`` arrivals now belong to free-running registers.
+At SS the five latest reach 379.0 to 380.1 ps, at two bank address registers
+of channel 0 (``u_channel_0/bank_address``), the sequencer's unload count and
+two stage 4 control flops of lane 1 (``control_4[5]`` and ``compute_4``).
+The earliest arrival, 243.3 ps, is in the tree of the register block's
+read-data registers (``u_regs/read_clk``), which arrived last in Release 1.1.
+Of the 4,525 ``clk`` register and macro clock pins, 31 have their latest SS
+arrival between 250 and 300 ps, 3,573 between 300 and 350 ps and 921 between
+350 and 400 ps.
+
+``make clock-report`` gives each tree of ``clk`` by the clock gate output
+that drives it, at SS in run release_1_2:
+
+::
+
+   tree                                   pins   earliest     latest     spread
+   free-running                           2073      254.0      380.1      126.1
+   g_two_lanes.u_lane_0/clk_4              166      285.1      343.3       58.1
+   g_two_lanes.u_lane_0/clk_5              272      275.4      335.6       60.3
+   g_two_lanes.u_lane_0/clk_6              160      282.5      339.5       57.0
+   g_two_lanes.u_lane_0/clk_7               68      295.4      355.1       59.7
+   g_two_lanes.u_lane_0/clk_8               72      302.6      360.3       57.7
+   g_two_lanes.u_lane_0/clk_9               64      307.9      369.2       61.3
+   g_two_lanes.u_lane_0/clk_gain            32      291.7      344.2       52.5
+   g_two_lanes.u_lane_0/clk_point_a         32      292.1      345.0       52.8
+   g_two_lanes.u_lane_0/clk_point_b         32      292.6      344.9       52.3
+   g_two_lanes.u_lane_1/clk_4              166      277.8      341.7       63.9
+   g_two_lanes.u_lane_1/clk_5              272      263.9      363.1       99.2
+   g_two_lanes.u_lane_1/clk_6              160      264.2      340.0       75.8
+   g_two_lanes.u_lane_1/clk_7               68      269.4      324.3       55.0
+   g_two_lanes.u_lane_1/clk_8               72      288.9      346.2       57.3
+   g_two_lanes.u_lane_1/clk_9               64      293.5      353.2       59.7
+   g_two_lanes.u_lane_1/clk_gain            32      291.5      351.1       59.6
+   g_two_lanes.u_lane_1/clk_point_a         32      283.0      335.5       52.5
+   g_two_lanes.u_lane_1/clk_point_b         32      282.1      334.0       51.9
+   load_clk                                128      309.7      368.1       58.4
+   table_clk                               192      282.3      354.3       72.0
+   u_pot_out/data_clk                      134      275.4      344.1       68.7
+   u_regs/access_clk                        42      283.8      339.5       55.8
+   u_regs/merge_clk                        128      275.0      332.6       57.6
+   u_regs/read_clk                          32      243.3      329.1       85.8
+
+The spread of ``clk`` at SS, the latest arrival with the late derate less
+the earliest with the early derate, is 136.8 ps (243.3 to 380.1 ps), against
+245.0 ps in Release 1.1.
+It misses the specification's target of 100 ps, so ``make clock-report``
+fails, and the target stays open.
+Most of the spread lies inside the free-running tree (126.1 ps), while each
+gated tree spans 51.9 to 99.2 ps.
+The port registers reach their clock within 14.6 ps of their mean at SS (the
+sign-off's port skew check), so the spread costs only margins inside the
+block, which the sign-off times on the block's own tree.
+The port budgets count from the mean in the last column of the first table.
 
 The two clocks are asynchronous, and the block holds every crossing between
 them itself.
@@ -77,7 +123,8 @@ Every signal pin is a 0.024 um square on the die edge, on M4 on the west and
 east edges and on M5 on the north edge.
 The south edge has no pins.
 The map below is generated by ``make pin-map`` from the routed database of
-run release_1_1, and is pasted here as printed.
+run release_1_2, and is pasted here as printed.
+It is the same as the map of Release 1.1.
 Positions are the pin centres, in um from the south-west die corner along the
 edge (south to north on the west and east edges, west to east on the north
 edge).
@@ -166,12 +213,12 @@ Reach every one of the 40 straps at points spread along its length, because
 the block's figure assumes each strap is held at the supply over its whole
 length.
 
-The block's static drop was 0.67% on VSS and 0.71% on VDD at 0.7 V against the
-specification's 2% per rail.
+In run release_1_2 the block's static drop was 0.90% on VSS and 0.70% on
+VDD at 0.7 V against the specification's 2% per rail.
 The drop in M8 and M9, in the V7 cuts, and along each M7 strap between the
 chip's cuts therefore falls in the chip's share and must be added to the
 block's figure.
-On the workload test the block draws 75.7 mW at the typical corner, of which
+On the workload test the block draws 73.4 mW at the typical corner, of which
 55.2 mW is the macros' figure below.
 
 Macro power
@@ -180,6 +227,7 @@ Macro power
 The sign-off adds the specification's stated macro power to the power that
 each macro's Liberty model gives on the workload, and feeds the sum to the
 drop analysis.
+The table gives the figures of run release_1_2.
 
 .. list-table::
    :header-rows: 1
@@ -191,9 +239,9 @@ drop analysis.
      - Used for the drop (mW)
    * - ``fakeram_256x64`` (grid bank)
      - 8
-     - 3.02 each
+     - 3.02 each, 3.04 in ``u_channel_0/u_bank_1``
      - 3.0
-     - 6.02 each
+     - 6.02 each, 6.04 in ``u_channel_0/u_bank_1``
    * - ``fakeram_256x128`` (influence table)
      - 1
      - 3.01
@@ -247,87 +295,149 @@ carry no meaning outside scan shift.
 Hold margin for flat timing
 ---------------------------
 
-The table gives the hold slack that is left at each class of endpoint, at FF
-with the sign-off's parasitics and the functional constraints.
-The shift constraints gave the same figures in every class.
+The table gives the hold slack that is left at each class of endpoint in run
+release_1_2, with the sign-off's parasitics at SS, TT and FF.
+The functional and the shift constraints gave the same figures in every
+class at every corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
      - Endpoints
-     - Worst slack (ps)
-     - Below 20 ps
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Below 20 ps at FF
      - Worst endpoint
    * - SRAM pins
      - 730
-     - 16.8
-     - 3
-     - ``u_channel_0/u_bank_3/u_ram/wd_in[18]``
+     - 89.8
+     - 41.7
+     - 12.4
+     - 27
+     - ``u_channel_1/u_bank_2/u_ram/wd_in[9]`` at TT and FF,
+       ``u_channel_1/u_bank_2/u_ram/addr_in[6]`` at SS
    * - port registers
-     - 581
-     - 17.1
-     - 3
-     - ``u_cfg_port/held_address[10]$_DFFE_PP_/D``
+     - 579
+     - 42.7
+     - 24.5
+     - 16.2
+     - 6
+     - ``u_cfg_port/held_address[1]$_DFFE_PP_/D``
    * - synchronizers
      - 7
-     - 31.8
+     - 59.6
+     - 35.3
+     - 23.6
      - 0
-     - ``u_core_reset_sync/second_stage$_DFF_P_/D``
+     - ``u_cfg_port/u_request_sync/data_out$_SDFF_PP0_/D`` at SS and FF,
+       ``u_core_cfg_reset_sync/second_stage$_DFF_P_/D`` at TT
    * - lane stages
-     - 2959
-     - 20.6
-     - 0
-     - ``g_two_lanes.u_lane_0/direct_7[26]$_DFF_P_/D``
+     - 2960
+     - 49.9
+     - 31.1
+     - 19.5
+     - 1
+     - ``g_two_lanes.u_lane_1/g_multiplier[3].u_mult/product[1]$_DFF_P_/D``
+       at TT and FF, ``g_two_lanes.u_lane_0/gain_3[21]$_DFF_P_/D`` at SS
    * - scan paths
      - 4597
-     - 17.9
-     - 5
-     - ``u_regs/access_read_data[1]$_DFF_P_/SI``
+     - 36.0
+     - 25.9
+     - 15.3
+     - 9
+     - ``load_odd_word[46]$_DFF_P_/SI`` at FF,
+       ``g_two_lanes.u_lane_0/g_multiplier[3].u_mult/partial_carry[21]$_DFF_P_/SI``
+       at SS and TT
    * - other
-     - 1251
-     - 16.8
-     - 3
-     - ``u_regs/access_read_data[8]$_DFF_P_/D``
+     - 1252
+     - 48.9
+     - 27.5
+     - 14.8
+     - 6
+     - ``u_addr_gen/write_field_delay[8][10]$_DFF_P_/D``
 
 An endpoint falls in the first class that fits, in this order: SRAM pins, the
 scan input of any flop, synchronizer stages, port registers (the registers
 that a port reaches through logic alone, and the output ports), the lane
 registers with the lane feeds and the channels' read capture and write
 registers, and the rest.
-The worst slack of the block, 16.8 ps, is shared by a register of the
-register block (``u_regs/access_read_data[8]``) and an SRAM pin, whose figure
-is an estimate.
-Every class keeps the specification's floor of 10 ps, which leaves room for
-the 4 to 6 ps by which flat timing of a block inside a chip has read hold
-worse than the block alone on this kit.
+No endpoint is under 20 ps at SS or TT.
+The worst slack of the block, 12.4 ps at FF, is at an SRAM write-data pin,
+whose figure is an estimate, and the worst register keeps 14.8 ps
+(``u_addr_gen/write_field_delay[8][10]``).
+Every class keeps the specification's floor of 10 ps at every corner, which
+leaves room for the 4 to 6 ps by which flat timing of a block inside a chip
+has read hold worse than the block alone on this kit.
 
 Paths inside the block are timed on its own clock tree, so flat timing at the
 chip changes them only through its derates, its hold uncertainty and its
 corners.
 Any hold uncertainty that you apply beyond the block's 8 ps comes straight out
-of these margins, and the thinnest internal margin is 16.8 ps.
+of these margins, and the thinnest internal margin is 12.4 ps at FF.
 
 The port registers are timed against a minimum input and output delay of 0
 from the mean clock arrival of the port registers.
 At the chip, an abutting unit's launch may therefore lead that mean arrival by
-no more than its own clock-to-output and wire delay plus 17.1 ps at FF.
-At the outputs the worst hold slack at FF is 54.4 ps (``cfg_rdata[27]``), and
-no output has less, which is what the capture registers of the abutting units
-may need in hold time and clock lag together.
+no more than its own clock-to-output and wire delay plus 16.2 ps at FF.
+At the outputs the worst hold slack at FF in the functional mode is 49.4 ps
+(``scan_out[7]``), and the functional outputs keep 50.1 ps or more
+(``pot_out_data[77]``), which is what the capture registers of the abutting
+units may need in hold time and clock lag together.
 
-The hold repair put 7,911 hold buffers into the block, 7,907 in the repair
-stages and 4 in the ECO, nearly all BUFx2 (``make hold-buffers``).
-Followed forward to the pins they finally drive, 3,413 feed only scan inputs,
-1,907 sit on a flop output that feeds logic and the next scan input alike,
-1,607 feed logic on the way to a register, 642 feed SRAM inputs, 340 feed
-flop data pins directly, and 2 feed a scan enable and logic.
-They are repaired to the flow's margins at FF (30 ps at the tree, 25 ps at
-global routing, 15 ps in the ECO), which stand above the 10 ps floor to cover
-what routing takes from each estimate.
-Removing a hold buffer from a scan link in a later change costs that link its
+The flow repairs hold to 0 ps at the clock tree, 22 ps at global routing and
+12 ps in the ECO, at SS and at FF alike, and the ECO checks its result on the
+extracted layout at both corners in both modes (*Gyeongju-PME
+specification*, section Hold margin).
+Scan links are repaired first, with HB4xp67 delay cells on the scan input
+(SI) alone, so that the delay that a scan link needs never lies on a
+functional path.
+In run release_1_2 the block holds 2,368 hold buffers (``make
+hold-buffers``).
+Of these, 2,088 come from the general repair of the stages and 280 are the
+delay cells of scan links, and the ECO's patches after its extracted checks
+added none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What they finally drive
+     - Hold buffers
+   * - logic on the way to a register
+     - 1,710
+   * - scan inputs only
+     - 297
+   * - SRAM inputs
+     - 212
+   * - flop data pins directly
+     - 148
+   * - a scan enable
+     - 1
+   * - a scan input and functional pins
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Hold buffers
+   * - ``BUFx2_ASAP7_75t_R``
+     - 2,047
+   * - ``BUFx2_ASAP7_75t_L``
+     - 40
+   * - ``BUFx3_ASAP7_75t_L``
+     - 1
+   * - ``HB4xp67_ASAP7_75t_R``
+     - 280
+
+A buffer is counted by the pins that it reaches through any further hold
+buffers.
+Of the 297 that feed scan inputs only, 280 are the HB4xp67 cells, and the
+other 17 are buffers of the general repair.
+Removing a delay cell from a scan link in a later change costs that link its
 hold margin in shift and in the functional mode alike, since the scan flops'
-hold check on the scan input holds whatever the scan enable.
+hold check on the scan input applies whatever the scan enable.
 
 Scan
 ----
@@ -338,8 +448,9 @@ Chains 0 to 7 hold the ``clk`` flops and chain 8 the ``cfg_clk`` flops, so no
 chain crosses a clock.
 The first stage of each of the five synchronizers is a plain flop and is not
 scanned.
-The chains were traced on the routed database of run release_1_1 by
-``make pin-map``:
+The scan shift script traced the chains on the final netlist of run
+release_1_2 before its simulation, and ``make pin-map`` found the same
+lengths on the routed database:
 
 .. list-table::
    :header-rows: 1
@@ -357,9 +468,13 @@ The chains were traced on the routed database of run release_1_1 by
      - ``cfg_clk``
      - 84
 
-The scan stage orders each clock's flops along vertical stripes 10 um wide of
-a rough placement, north and south in turn, and cuts the order into chains of
-equal length.
+The scan stage links the chains by placement, and once the tree is built
+the clock tree stage stitches them again.
+It orders each clock's flops by the clock leaf that drives them, the leaves
+along a snake over their centroids and the flops of a leaf along a snake of
+their own, and cuts the order into chains of equal length.
+Consecutive flops of a chain therefore mostly share a clock leaf, and a link
+needs hold delay only where the chain passes from one leaf to the next.
 Each flop drives the next one's scan input from its inverted output, so the
 data inverts at every flop, and chain 7, whose length is odd, returns its
 input inverted.
@@ -369,12 +484,11 @@ both clocks run at 10 ns, and every port has 3.0 ns of input or output delay
 from the mean clock arrival.
 In functional mode ``scan_en`` must be held at 0, and the functional
 constraints set it so.
-The scan shift simulation of the final netlist of run release_1_1 shifted 576
-bits through all nine chains without error (*Release 1.1*, section Own
-checks).
-Hold repair put buffers between flops of a chain (9 in a row in one place in
-run closure_final); the shift
-constraints time them at every corner.
+The scan shift simulation of the final netlist of run release_1_2 shifted 576
+bits through all nine chains without error.
+Every hold buffer on a scan path feeds scan inputs alone, 280 HB4xp67 delay
+cells and 17 buffers of the general repair in run release_1_2 (section Hold
+margin for flat timing), and the shift constraints time them at every corner.
 
 Views
 -----
@@ -385,12 +499,11 @@ The LEF, both Liberty models and both hand-off constraints are also
 committed in ``views/`` (copied by ``make views-commit``), and the sign-off's
 rebuilt check shows each equal to the one that the build just wrote (the
 Liberty figures within 1% or 0.5 ps).
-The GDS, the netlist and the SPEF stay in the build folder; *Release 1.1*
-gives the size and SHA-256 of each.
-Since commit b7e4a46 the GDS headers and the SPEF header carry no date, so a
-rebuild of the same layout writes the same bytes; *Views without dates* (run
-view_dates) gives the checksums of every view of this layout as the flow now
-writes them.
+The GDS, the netlist and the SPEF stay in the build folder, and *Release
+1.2* gives the size and SHA-256 of each.
+Since commit b7e4a46 the GDS headers and the SPEF header carry no date, so
+that a rebuild of the same layout writes the same bytes (*Views without
+dates*).
 
 .. list-table::
    :header-rows: 1
@@ -443,50 +556,51 @@ parasitics and once with the LEF and the Liberty model, at SS and at FF, and
 compares the two slacks port group by port group.
 A missing arc, or a difference over 10 ps (the bound of the specification,
 section Verification), fails it.
-In run release_1_1 (slack in ps, difference model less flat, and the largest
-difference at one port of the group, with that port):
+In run release_1_2 it passed (slack in ps, difference model less flat, and
+the largest difference at one port of the group, with that port):
 
 ::
 
    unit           corner check       flat     model     diff  port max  at port
-   spreading      slow   setup      -21.4     -21.5     -0.1       1.4  grid_in_grant
-   spreading      slow   hold       102.7     104.5      1.8       5.9  grid_in_data[2]
-   interpolation  slow   setup       88.9      89.0      0.2       0.6  pot_out_valid
-   interpolation  slow   hold        52.0      51.7     -0.3      -0.4  pot_out_valid
-   fabric         slow   setup     1458.5    1458.5     -0.0       0.6  cfg_rdata[16]
-   fabric         slow   hold        72.3      72.3      0.0       2.4  cfg_wdata[4]
-   spreading      fast   setup      245.9     245.6     -0.3      -0.4  grid_in_grant
-   spreading      fast   hold        46.6      47.4      0.9      -3.5  grid_in_grant
-   interpolation  fast   setup      305.2     305.3      0.2      -0.5  pot_out_data[104]
-   interpolation  fast   hold        18.0      17.5     -0.5      -0.8  pot_out_valid
-   fabric         fast   setup     1615.5    1615.5     -0.1      -0.3  cfg_rdata[19]
-   fabric         fast   hold        26.0      25.9     -0.0       1.0  cfg_wdata[1]
+   spreading      slow   setup      -38.5     -38.4      0.1       0.7  grid_in_grant
+   spreading      slow   hold       131.8     134.1      2.3       4.4  grid_in_valid
+   interpolation  slow   setup      170.2     170.4      0.3       0.8  pot_out_data[96]
+   interpolation  slow   hold        49.4      49.1     -0.2      -0.4  pot_out_valid
+   fabric         slow   setup     1448.6    1448.6     -0.0       0.6  cfg_rdata[16]
+   fabric         slow   hold        73.9      73.9      0.0       2.4  cfg_wdata[5]
+   spreading      fast   setup      245.0     244.8     -0.1       1.3  grid_in_grant
+   spreading      fast   hold        52.2      53.3      1.0       1.8  grid_in_valid
+   interpolation  fast   setup      354.0     354.2      0.2      -0.6  pot_out_data[96]
+   interpolation  fast   hold        11.0      10.8     -0.2      -0.8  pot_out_valid
+   fabric         fast   setup     1622.0    1622.0     -0.1      -0.3  cfg_rdata[19]
+   fabric         fast   hold        26.9      26.9     -0.0       1.0  cfg_wdata[7]
 
 In the test chip the worst setup slack of the spreading unit's group is
--21.4 ps at SS flat and -21.5 ps on the model, while the sign-off times every
-block input at +62.4 ps or more.
+-38.5 ps at SS flat and -38.4 ps on the model, while the sign-off times every
+block input at +43.7 ps or more.
 The test chip is the more pessimistic, and the views play no part in it.
-The gap was traced on the release_1_0 build, whose figures differ from these
-by 0.4 ps at most: on ``grid_in_data[8]`` (-16.7 ps in the test chip, +62.0 ps
-in the sign-off) the
-unit register's clock-to-output of 79.5 ps comes on top of the input budget,
-which the hand-off constraints count as the arrival at the port, its weaker
-drive slows the port's path by 7.7 ps, and the test chip's ``clk``, driven
-without the constraints' driving cell, brings the capture clock 9.7 ps
-earlier; an earlier reference register gains back 13.0 ps (run release_1_0, *Release 1.0*, the
-section on the test chip).
+The gap, 82.2 ps, is close to the 83.8 ps of Release 1.1, and was traced on
+the release_1_0 build (run release_1_0, *Release 1.0*, the section on the
+test chip).
+On ``grid_in_data[8]`` (-16.7 ps in the test chip, +62.0 ps in the sign-off)
+the unit register's clock-to-output of 79.5 ps comes on top of the input
+budget, which the hand-off constraints count as the arrival at the port.
+Its weaker drive slows the port's path by 7.7 ps, and the test chip's
+``clk``, driven without the constraints' driving cell, brings the capture
+clock 9.7 ps earlier.
+An earlier reference register gains back 13.0 ps.
 The 375 ps of the grid stream is an input delay, the arrival at the port
-after the clock edge: the spreading unit's clock-to-output and wire must fit
-inside it.
+after the clock edge, so the spreading unit's clock-to-output and wire must
+fit inside it.
 
 Layout rule markers
 ~~~~~~~~~~~~~~~~~~~
 
-The sign-off's DRC deck ran on 49 of the die's 242 windows and left 20,303
-markers in 16 rules that the sign-off does not judge for this kit, because a
-stock block breaks them too.
+In run release_1_2 the sign-off's DRC deck ran on 49 of the die's 242
+windows and left 19,563 markers in 16 rules that the sign-off does not judge
+for this kit, because a stock block breaks them too.
 Your chip DRC will find the same kinds over the whole block.
-``make drc-markers`` places each marker of run release_1_1 as follows: near a
+``make drc-markers`` places each marker of run release_1_2 as follows: near a
 macro if it lies within 1 um of an SRAM outline, at the die edge if within
 1 um of it, in a standard or fill cell by its centre for the cell layers (up
 to M1 and V0), and on the power grid if it overlaps a supply wire or via of its
@@ -496,28 +610,30 @@ layers.
 
    rule             markers standard cells           fill     macro edge       die edge     power grid signal routing
    GATE.ACTIVE.S.4        9              9              0              0              0              0              0
-   GATE.S.1              77              7             70              0              0              0              0
-   LIG.LISD.S.7          80             80              0              0              0              0              0
-   LIG.S.4-5           1667           1667              0              0              0              0              0
-   M1.S.2              1827           1827              0              0              0              0              0
-   M1.S.6                65             65              0              0              0              0              0
-   M4.S.3                15              0              0              0              0              0             15
-   M4.S.4                 5              0              0              0              0              0              5
-   M4.S.5               463              0              0             18              0              0            445
-   M5.S.5                52              0              0             14              0              0             38
-   V0.S.1                27             27              0              0              0              0              0
-   V1.S.4               307              0              0              0              0              0            307
-   V2.M3.AUX.2         2775              0              0              0              0           2775              0
-   V4.M5.AUX.2         5934              0              0             51              0           5883              0
-   V5.M6.AUX.2         2254              0              0            356              1            620           1277
-   V6.M7.AUX.2         4746              0              0            513              0           4233              0
-   all                20303           3682             70            952              1          13511           2087
+   GATE.S.1              22              2             20              0              0              0              0
+   LIG.LISD.S.7          76             76              0              0              0              0              0
+   LIG.S.4-5           1634           1634              0              0              0              0              0
+   M1.S.2              1807           1807              0              0              0              0              0
+   M1.S.6                70             70              0              0              0              0              0
+   M4.S.3                 7              0              0              0              0              0              7
+   M4.S.4                 3              0              0              0              0              0              3
+   M4.S.5               282              0              0             24              0              0            258
+   M5.S.5                31              0              0              4              0              0             27
+   V0.S.1                26             26              0              0              0              0              0
+   V1.S.4               309              0              0              0              0              0            309
+   V2.M3.AUX.2         2904              0              0              0              0           2904              0
+   V4.M5.AUX.2         5990              0              0             45              0           5945              0
+   V5.M6.AUX.2         1647              0              0            172              0            618            857
+   V6.M7.AUX.2         4746              0              0            449              0           4297              0
+   all                19563           3624             20            694              0          13764           1461
 
-The cell-layer markers lie inside logic cells, except 70 of the 77 GATE.S.1
+The cell-layer markers lie inside logic cells, except 20 of the 22 GATE.S.1
 (exact gate pitch) markers, which lie in fill cells.
 Most of the rest are the via-width rules (AUX.2) at the power grid's via
-arrays, the spacing markers on M4 and M5 and the V1 and V5 markers off the
-grid are in signal routing, and 952 lie within 1 um of an SRAM outline.
+arrays.
+The spacing markers on M4 and M5 and the V1 and V5 markers off the grid lie
+mostly in signal routing, 694 markers lie within 1 um of an SRAM outline, and
+none lies at the die edge.
 
 Spare cells
 -----------
@@ -536,6 +652,9 @@ are left open, so they draw only leakage.
 There are 28 groups, 336 gates and 56 tie cells in all: 8 groups in each
 lane, 3 in each bank channel and 6 in the control strip (*Gyeongju-PME
 specification*, section Spare cells, gives the cells of a group).
+The place stage of run release_1_2 reports these counts.
+``make cell-count`` lists 60 tie cells, because four more tie cells hold
+constants of the logic.
 
 A metal-only change keeps every cell where it is and changes only the metal
 and via layers.
@@ -550,6 +669,15 @@ parasitics as well as logic.
 Where the figures come from
 ---------------------------
 
+In run release_1_2, ``make signoff`` ran the sign-off command and then every
+own check.
+The sign-off ended in SIGNOFF PASS, and every own check passed except the
+clock report, which fails on the ``clk`` spread (section Clocks).
+``make signoff`` does not run ``make pin-map``, so the pin map and the strap
+table were taken from a run of it on the same routed database.
+Figures of Release 1.1 and Release 1.0 appear only as comparisons and in the
+test chip's trace of section Views, and each names its release.
+
 Run each command from a checkout with ``FLOW_DIR`` set to the flow folder of
 the run and ``SIGNOFF_OUT`` to the sign-off command's output folder of the same
 run.
@@ -559,11 +687,13 @@ run.
 
    * - Figure
      - Command or source
-   * - clock insertion delay, earliest and latest
+   * - clock insertion delay, earliest and latest, arrivals by tree, and the
+       ``clk`` spread
      - ``make clock-report``
-   * - mean clock arrival at the port registers
-     - the sign-off's report, its clock arrival figures of mode ``func``
-   * - pin map, supply straps, scan chain lengths
+   * - mean clock arrival at the port registers, port skew
+     - the sign-off's report, its clock arrival figures and port skew items
+       of mode ``func``
+   * - pin map, supply straps
      - ``make pin-map``
    * - strap settings
      - the power grid script
@@ -574,15 +704,18 @@ run.
        and the sign-off limits' macro power
    * - hold classes
      - ``make hold-classes``
-   * - hold buffers by what they feed
+   * - hold buffers by what they feed and by cell
      - ``make hold-buffers``
    * - output hold slack
-     - the sign-off's report, its output hold check of mode ``func`` at FF
+     - the sign-off's report, its output hold check of mode ``func`` at FF,
+       and ``$SIGNOFF_OUT/timing/func/FF/sta.tsv`` for each output
    * - layout rule markers
      - ``make drc-markers``
-   * - scan shift result
-     - ``make scan-shift``
+   * - scan chain lengths and scan shift result
+     - ``make scan-shift`` (lines ``scan_chains:`` and ``scan:``)
    * - view check differences
      - ``make view-check``
    * - spare cells
      - the place stage's log, lines ``spares:``
+   * - tie cells in all
+     - ``make cell-count``

@@ -502,7 +502,17 @@ In ``shift`` both clocks run at 10 ns and ``scan_en`` is held at 1.
 Scan replaces every flop but the first stage of each synchronizer.
 Chains 0 to 7 hold the ``clk`` flops, balanced to within one flop, and chain 8
 holds the ``cfg_clk`` flops, so no chain crosses a clock.
-Chains are stitched by placement and end on no synchronizer first stage.
+Chains end on no synchronizer first stage.
+The chains are stitched twice.
+The scan stage links them by placement, so that the placed database carries
+whole chains, and the clock tree stage stitches them again once the tree is
+built: the flops of each clock are grouped by the clock leaf that drives them,
+the leaves follow a snake over their centroids, and the flops of a leaf a
+snake of their own.
+Consecutive flops then mostly share a leaf and its arrival, so a link needs
+hold delay only where the chain passes from one leaf to the next.
+The ports stay as they were: ``scan_in[N]`` and ``scan_out[N]`` for chain N,
+eight ``clk`` chains of 564 and 565 flops and one ``cfg_clk`` chain of 84.
 
 Physical plan
 -------------
@@ -523,11 +533,51 @@ Repair buffers, hold buffers and the clock tree bring the block to about
 39,000 placed cells (39,213 in run release), which is its planned size.
 An estimate of 48,000 cells made before the first synthesis is superseded by
 these figures.
-Raising hold to the 10 ps floor at FF (section Hold margin) and the spare
-gates then took the final layout to 44,734 placed cells (run closure_final),
-7,907 of them hold buffers and 392 spare and tie cells; the outline and its
-derivation are unchanged.
+Raising hold to the 10 ps floor at FF and the spare gates then took the
+final layout of Release 1.1 to 44,734 placed cells (run closure_final),
+7,907 of them hold buffers and 392 spare and tie cells.
+The plan did not count the spare and tie cells, so the placed-cell target
+of Release 1.2 below is the planned 39,000 plus those 392.
+A balanced clock tree, scan chains stitched on it and margins chosen corner
+by corner (sections Clock tree and Hold margin) brought the final layout of
+Release 1.2 to 38,541 placed cells and 5,155.3 um2, 2,368 of them hold
+buffers (run release_1_2).
+The outline and its derivation are unchanged.
 The outline was frozen at RTL freeze.
+
+Release 1.2 holds the final layout to the following targets, besides every
+target above and the sign-off limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.2 (run release_1_2)
+   * - placed cells, every tree, repair, spare and tie cell counted
+     - at most 39,400
+     - 38,541
+   * - standard-cell area
+     - at most 5,250 um2
+     - 5,155.3 um2
+   * - ``clk`` arrival spread at SS, the latest arrival with the late derate
+       less the earliest with the early derate, over the 4,525 register and
+       macro clock pins
+     - at most 100 ps
+     - 136.8 ps, not met
+   * - hold buffers whose output drives both a scan input and functional
+       logic
+     - none
+     - none
+   * - workload power
+     - at most 75.7 mW
+     - 73.4 mW
+   * - LVT cells
+     - at most 10,492
+     - 9,676
+
+A buffer that drives scan inputs alone is allowed.
+The LVT limit is a count, because the share rises as buffers go.
 
 Macro field
 ~~~~~~~~~~~
@@ -663,21 +713,79 @@ repair leaves it alone.
 Sign-off needs no entry for them, since an open output has no path to time and
 a tied input no transition.
 
+Clock tree
+~~~~~~~~~~
+
+The tree builder makes one tree for the registers of ``clk`` and one for
+its clock gates, then a tree below each of the 24 gates, and delays the
+register tree to match the gates' latency.
+A gated tree's own depth (the gate plus two to four buffer levels, 70 to
+155 ps at SS) is not part of that match, so in Release 1.1 the gated
+registers reached their clock up to 150 ps after the free-running ones.
+The tree stage therefore balances the built tree itself, at the slow corner
+on placement estimates:
+
+* Each clock gate, each branch whose registers arrive early or late and each
+  SRAM clock pin moves to a tap of its own tree (the free-running tree, or
+  the gate's tree for a branch below a gate) whose arrival makes up the
+  difference, within 40 um. Only buffers that do not move serve as taps, so
+  no move closes a loop.
+* A single register clock pin more than 8 ps from the target moves to a leaf
+  of its own tree within 15 um whose registers arrive within 4 ps of it.
+* A round that widens the spread is undone, and the stage stops there.
+
+The target is the median arrival of all 4,525 ``clk`` register and macro
+clock pins.
+A leaf whose clock pins lie more than 20 um from its driver gets the largest
+buffer (BUFx16f) instead of a buffer among its pins, which in Release 1.1
+added a stage and left its registers 30 to 45 ps late.
+The tree builder adds no dummy loads, which were 452 cells in Release 1.1.
+
+The spread that the clock report gives is the latest arrival, with the late
+derate, less the earliest, with the early derate, at SS.
+At an insertion of about 350 ps the early and late timing of one pin already
+differ by about 15%, about 52 ps, so a spread of 100 ps leaves about 48 ps for
+the difference between branches.
+
 Hold margin
 ~~~~~~~~~~~
 
 Flat timing of a block inside a chip has read hold 4 to 6 ps worse than the
 block timed alone on this kit, so every endpoint of this block keeps at least
-10 ps of hold slack at FF after routing and the ECO.
-The flow repairs hold to 30 ps after the clock tree, 25 ps at global routing
-and 15 ps in the ECO, because detailed routing took about 9 ps of fast-corner
-hold from the global-route estimate in run release.
-The ECO then extracts its routed result and times the fast corner alone, as
-the sign-off does, and gives each endpoint still under 15 ps delay buffers on
-its own pin, up to three times.
-Its own repair times both corners in one session and judges the nets that it
-changes on estimates; in run closure that left a scan input at 8.1 ps and an
-SRAM write-data pin at 9.9 ps.
+10 ps of hold slack at SS, TT and FF in both modes after routing and the ECO.
+The margins are chosen from what the later stages took in Release 1.1: from
+the tree's placement estimate to the global routes the worst hold fell by
+15 ps at FF and 33 ps at SS, and from the global routes to the extracted
+layout by 6 ps at FF and 11 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin, both corners
+     - Reason
+   * - clock tree
+     - 0 ps
+     - its estimate moves by up to 33 ps before global routing, so it
+       mends only real misses
+   * - global routing
+     - 22 ps
+     - covers the 11 ps that SS and the 6 ps that FF lose once extracted,
+       above the 10 ps floor
+   * - ECO
+     - 12 ps
+     - judged on the extracted layout, one corner in a session, at SS and
+       FF in both modes
+
+Scan links are repaired first at each stage, with HB4xp67 delay cells on the
+SI pin alone, so that the general repair finds only functional endpoints.
+The kit's hold cells serve only there, because at SS an HB4xp67 takes 118 ps,
+which a functional or port path cannot spare.
+A hold buffer that the general repair puts on a flop's output and that also
+feeds the next scan input gives that scan input back to its own input, and
+the scan link is then delayed on its SI pin alone.
+The ECO extracts its routed result, times each corner alone, and gives each
+endpoint still under 12 ps delay buffers on its own pin, up to three times.
 
 Timing budgets
 ~~~~~~~~~~~~~~

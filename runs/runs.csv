@@ -32,3 +32,8 @@ release_1_1,662f450,2026-12-25,GDS and sign-off,62.4,0.0,16.8,0,0,5629.7,44734,L
 eco_shift,c15b64b,2026-12-25,GDS and sign-off,62.4,0.0,16.8,0,0,5629.7,44734,ECO hold check in func and shift modes; cts onward rebuilt from release_1_1's placement; databases byte-identical to release_1_1; make signoff SIGNOFF PASS
 view_dates,b7e4a46,2026-12-25,GDS and sign-off,62.4,0.0,16.8,0,0,5629.7,44734,GDS and SPEF written without dates; finish onward rebuilt from eco_shift's routing; GDS and SPEF equal release_1_1's with dates removed; make signoff SIGNOFF PASS
 view_dates_clean,97a7149,2026-12-25,GDS and sign-off,62.4,0.0,16.8,0,0,5629.7,44734,fresh clone; make signoff from an empty build folder in 6342 s; every database and view (GDS and SPEF included) byte-identical to view_dates; SIGNOFF PASS
+recovery_tree,uncommitted,2026-12-25,clock tree,,,,,,,,balance variants in scratch sessions on Release 1.1's placement at the tree's estimate; adopted variant 309.7 to 392.0 ps late arrival at SS against 320.4 to 488.3
+recovery_gr,67d8b6b,2026-12-25,global route,33.6,0.0,19.3,0,,5153.7,38529,new flow's tree and global routing on Release 1.1's placement; 2364 hold buffers none shared with functional pins; clk latency 262.0 to 403.2 ps at SS
+recovery_grbal,uncommitted,2026-12-25,global route,74.2,0.0,-14.8,0,,,,balance again on global routes before hold repair; first round widened the spread and was undone; 140.7 ps
+release_1_2_first,fa3b8c6,2026-12-25,GDS and sign-off,43.6,0.0,12.4,0,0,5155.3,38541,fresh clone of 67d8b6b; ECO stopped on the DRT-1231 name lookup and ran again at fa3b8c6; sign-off FAIL on record only; lane stage spread 102.1 ps; clk spread 136.8 ps
+release_1_2_first_eco,e9e357c,2026-12-25,GDS and sign-off,43.7,0.0,12.4,0,0,5155.3,38541,same clone; ECO lane stage floor of e12da5c upsized one mux; make signoff SIGNOFF PASS; lane stage spread 79.2 ps; clk spread 136.8 ps open

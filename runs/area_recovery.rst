@@ -1,0 +1,184 @@
+Area recovery (runs recovery_tree to release_1_2_first_eco)
+===========================================================
+
+Release 1.1 placed 44,734 cells against the planned 39,000, and 7,911 of
+them were hold buffers.
+Its records gave four causes: a clock tree whose gated branches arrived up
+to 150 ps after the free-running registers, scan chains stitched before the
+tree existed, flat hold margins of 30 ps at the tree and 25 ps at global
+routing at both corners, and scan-link buffers on the shared stem of a flop's
+output.
+Every run here starts from Release 1.1's placement (``5_2_place.odb``, which
+the recovery leaves unchanged) and uses 8 threads unless it says otherwise.
+The tree runs were judged on the tree's placement estimate, and the flow
+change on global routes, before any full route.
+
+Clock tree balance (run recovery_tree)
+--------------------------------------
+
+The stock tree delays the register tree by five BUFx16f (about 110 ps) to
+match the clock gates' tree, but not the depth below each gate.
+At SS the free-running registers reached their clock between 342 and 433 ps
+and the gated ones between 320 and 488 ps on the tree's estimate, the
+register block's read-data registers last.
+The latest free-running leaves were those that Release 1.1 split with a
+buffer among far clock pins, 30 to 45 ps after their neighbours.
+
+The balance procedure in ``flow/scripts/clock_balance.tcl`` was tried in
+scratch sessions on the same built tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Late arrival at SS (ps)
+     - Note
+   * - stock tree, Release 1.1's far-leaf buffers
+     - 320.4 to 488.3
+     - as Release 1.1 at this point
+   * - clock gates, branches and macro pins moved, far-leaf buffers kept
+     - 320.4 to 430.9
+     - single pins moved as well; the buffers among far pins stay late
+   * - far-leaf drivers upsized instead, no moves
+     - 285.3 to 453.4
+     - one stage less on those leaves
+   * - far-leaf drivers upsized, moves in rounds, a widening round undone
+     - 312.1 to 404.4
+     - adopted
+   * - as above, no dummy loads
+     - 309.7 to 392.0
+     - the flow of commit 67d8b6b
+   * - tree built with ``-no_insertion_delay``
+     - 236.3 to 444.8
+     - no delay on the register tree; no tap is early enough for the gates,
+       so nothing moves
+   * - tree built with ``-balance_levels``
+     - 309.7 to 392.0
+     - the same tree as without it
+   * - every clock gate an ICGx4
+     - 290.8 to 402.6
+     - 274.4 to 419.9 before the moves
+
+The clock report judges the latest arrival with the late derate against the
+earliest with the early derate.
+On the adopted tree the early and late timing of one pin differ by about 15%
+at an insertion of about 350 ps, so a 100 ps spread leaves about 48 ps for the
+difference between branches, against the 82 ps that the moves reach.
+The insertion cannot fall while a gated branch takes the gate plus two to four
+buffer levels (70 to 155 ps at SS) below a tap that the gates' tree reaches
+at 150 ps or later.
+
+Flow change at global routing (run recovery_gr)
+-----------------------------------------------
+
+Run recovery_gr ran the tree stage and global routing of commit 67d8b6b's
+flow on Release 1.1's placement.
+At the tree, the constrained hold was -31.8 ps at SS and -39.9 ps at FF,
+against -107.7 and -78.3 ps in Release 1.1, and the chains were stitched
+again by leaf, which freed 233 buffers of the old links:
+
+.. code-block:: text
+
+   balance balanced: 4525 pins, late arrival 309.7 to 392.0 ps, median 348.6
+   scan: chain 0, 564 flops
+   scan: chain 8, 84 flops
+   scan: 233 buffers of the old links removed
+   cts: constrained  setup WNS     16.7 ps  TNS        0.0 ps  hold WNS slow   -31.8 ps  fast   -39.9 ps
+   scan links: 38 delay cells on scan inputs
+   [INFO RSZ-0046] Found 364 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 838 hold buffers.
+   cts: repaired     setup WNS     75.9 ps  TNS        0.0 ps  hold WNS slow    10.7 ps  fast    -0.2 ps
+   route: global route setup WNS     74.2 ps  TNS        0.0 ps  hold WNS slow    -3.4 ps  fast   -14.8 ps
+   scan links: round 1, 231 scan inputs under 22.0 ps
+   scan links: 241 delay cells on scan inputs
+   [INFO RSZ-0046] Found 688 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1246 hold buffers.
+   scan links: 1 scan inputs taken off shared hold buffers
+   route: repaired     setup WNS     33.6 ps  TNS        0.0 ps  hold WNS slow    52.7 ps  fast    19.3 ps
+
+The first try of that flow let the general hold repair use the kit's hold
+cells as well: it mended the tree stage's 364 endpoints with 14 cells, but
+put an HB4xp67 (117.9 ps at SS) on the input port ``grid_in_data[21]`` and
+left that path 7 ps from failing setup.
+The hold cells now serve only on scan inputs.
+
+On the global-route database ``make cell-count`` and ``make hold-buffers``
+gave 38,529 placed cells (5,153.7 um2) and 2,364 hold buffers, none feeding
+both a scan input and functional pins (1,708 logic, 295 scan input, 212 SRAM,
+148 flop data, 1 scan enable).
+The clock latency at SS on global routes read 262.0 to 403.2 ps, a spread of
+141.2 ps: the estimate drift from placement to global routes moved single
+gated trees by up to 35 ps (the read-data tree from 340.9 to 404.4 ps to 306.9
+to 349.0 ps).
+
+Balancing again on global routes (run recovery_grbal)
+-----------------------------------------------------
+
+Run recovery_grbal ran the same balance on recovery_gr's database after
+global routing and before hold repair, with the moved clock nets routed
+globally again after each round.
+The first round moved the latest arrival from 403.2 to 424.5 ps and was
+undone, and the spread stayed at 140.7 ps: on global routes a moved branch
+takes a new route whose delay the move did not foresee.
+The flow therefore balances at the tree only.
+
+First full build (run release_1_2_first)
+----------------------------------------
+
+A fresh clone of commit 67d8b6b with an empty build folder ran ``make
+views`` at 8 threads.
+Synthesis to placement repeated Release 1.1's databases, and the tree and
+global routing repeated run recovery_gr's figures exactly.
+Detailed routing ended with no violation, and the ECO found three hold
+endpoints under 12 ps on the extracted layout, the worst at FF:
+
+.. code-block:: text
+
+   eco: before     setup WNS     51.9 ps  TNS        0.0 ps  hold WNS slow    21.6 ps  fast     3.5 ps  slew 32  cap 0  fanout 0
+   eco: check input    func  worst fast hold    4.5 ps on extracted parasitics, 3 endpoints under 12 ps
+   eco: check input    func  worst slow hold   22.6 ps on extracted parasitics, 0 endpoints under 12 ps
+   eco:      4.5 ps  u_cfg_port/cfg_rdata[1]$_SDFF_PP0_/SI
+   eco:      9.2 ps  table_capture[7]$_DFF_P_/SI
+   eco:     10.8 ps  u_channel_1/u_bank_2/u_ram/wd_in[8]
+
+Its router then stopped on a pin without access point (DRT-1231) at
+``u_addr_gen/write_field_delay\[7\]\[0\]$_DFF_P_``, and the ECO's recovery
+found no instance of that name, because it looked the name up without the
+escapes that the database keeps.
+Commit fa3b8c6 looks the name up as printed; in the same clone, pulled to
+that commit, every stage up to finish kept its database and the ECO ran
+again, cleared the nets of 57 cells around the pin once and finished with
+12.4 ps at FF and 36.0 ps at SS on its extracted check.
+
+Its sign-off passed every check but the record of the figures, which moved
+beyond 2% (cell area 5,155.3 against 5,629.8 um2, power 73.4 against
+75.7 mW, wire length 301,475 against 349,208 um); ``signoff run --record``
+on this build wrote the new figures (commit f2319b5).
+Of the own checks, the hold classes passed at SS, TT and FF, the hold
+buffers and the cell count passed, and two failed:
+
+.. code-block:: text
+
+   stage_slack: spread 102.1 ps, limit 90.0 ps
+   clock_report: clk spread at slow 136.8 ps (243.3 to 380.1), limit 100.0 ps
+
+The balanced tree had lifted stage 2 (the lane feeds behind the SRAMs) from
+192.9 to 225.1 ps, and one channel write-data register stayed at 123.0 ps on
+the select of its mux (``u_channel_0/_1912_``), above the ECO's fixed 110 ps
+floor.
+It was the only register endpoint under 140 ps.
+Commit e12da5c takes the ECO's floor 85 ps under the best lane stage's worst
+slack (140.1 ps here), so the ECO gave that mux the next size
+(AO221x2_ASAP7_75t_L), and the spread fell to 79.2 ps (145.9 to 225.1 ps).
+In run release_1_2_first_eco the same clone, with the stage hashes of cts
+to finish rewritten after that commit's edit of the flow makefile (their
+inputs' content otherwise unchanged), ran the ECO and the views again;
+``make signoff`` at commit e9e357c, which commits those views, ended in
+SIGNOFF PASS and every own check but the clock report passed.
+
+What failed or went unchecked
+-----------------------------
+
+* The clock spread target of 100 ps is missed by every variant above; it
+  stays open (``signoff/pending``) with the release build's figure.
+* The tree variants were judged on the tree's estimate only; none was routed.
