@@ -86,7 +86,7 @@ clean build:
 .. code-block:: text
 
    signoff 1.6d: gyeongju_pme (block, asap7); logs in build/signoff_release
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         [the locked limits are not beside this clone, so nothing was compared]
    N/A   frozen       the configuration freezes nothing
    PASS  rebuilt      5 of 5 items passed, 0 s
    PASS  size         2 of 2 items passed, 24 s
