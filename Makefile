@@ -120,3 +120,4 @@ check-floorplan-test:
 
 include flow/backend.mk
 include tests/tests.mk
+include runs/trials/trials.mk
