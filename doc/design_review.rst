@@ -276,7 +276,11 @@ covers it (*Area recovery*, *Release 1.2*).
        stage (specification, Clock tree).
      - ``make clock-report`` (spread and each gated tree) on the release
        build: 136.8 ps against 245.0 ps in Release 1.1, so the spread target
-       of 100 ps is not met and stays open (run release_1_2).
+       of 100 ps is not met and stays open (run release_1_2). Trees with the
+       clock gates copied down to groups of nearby registers came to 122.2 ps
+       at best on the tree's estimate, against 84.1 ps for the tree builder
+       with no gate at all (run recovery_gate_copies, commit
+       559265d).
    * - C2
      - The scan chains were stitched by a snake over a rough placement before
        the tree existed, so consecutive flops of a chain hung on leaves far

@@ -746,6 +746,11 @@ derate, less the earliest, with the early derate, at SS.
 At an insertion of about 350 ps the early and late timing of one pin already
 differ by about 15%, about 52 ps, so a spread of 100 ps leaves about 48 ps for
 the difference between branches.
+Copying each clock gate down to groups of nearby registers lowers the
+insertion to about 265 ps, but the copies, on a tree of their own or among
+the registers, left 122.2 ps at best on the tree's estimate, and the tree
+builder leaves 84.1 ps with no gate at all (run recovery_gate_copies), so the
+tree stage keeps the balance above.
 
 Hold margin
 ~~~~~~~~~~~

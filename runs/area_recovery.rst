@@ -1,5 +1,5 @@
-Area recovery (runs recovery_tree to release_1_2_first_eco)
-===========================================================
+Area recovery (runs recovery_tree to recovery_gate_copies)
+==========================================================
 
 Release 1.1 placed 44,734 cells against the planned 39,000, and 7,911 of
 them were hold buffers.
@@ -176,9 +176,147 @@ inputs' content otherwise unchanged), ran the ECO and the views again;
 ``make signoff`` at commit e9e357c, which commits those views, ended in
 SIGNOFF PASS and every own check but the clock report passed.
 
+Clock gate copies (run recovery_gate_copies)
+--------------------------------------------
+
+The three attempts above left each gated branch two to four buffer levels
+deep below its gate.
+Run recovery_gate_copies, after Release 1.2, tried trees in which each
+``clk`` gate is copied so that every copy drives one group of nearby
+registers (split by halving along the longer side of their box), so that a
+gate copy takes the place of a leaf buffer and the gated branches lose their
+own depth.
+``make trial-gate-copies TRIAL=name`` at commit 559265d runs each trial
+(``runs/trials/gate_copies.sh``): the tree stage of ``flow/scripts/cts.tcl``
+with hooks before and after the tree builder and in place of the balance, on
+Release 1.1's placement (``5_2_place.odb`` of the release build), up to the
+scan restitch, at 4 threads, three trials side by side; all but subtrees_10 and
+macro_tree_16_tuned ran twice, with the same figures.
+Each prints the ``clk`` latency at SS on the placement estimate as the clock
+report reads it, the latest arrival with the late derate less the earliest
+with the early derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Clocking of the gated registers
+     - Gates
+     - Clock buffers
+     - Latency at SS (ps)
+     - Spread (ps)
+     - Median late (ps)
+     - Setup WNS (ps)
+   * - stock
+     - the flow of Release 1.2, balance included
+     - 24
+     - 724
+     - 253.3 to 391.5
+     - 138.2
+     - 348.4
+     - 86.9
+   * - macro_tree_16
+     - copies of up to 16 registers (ICGx3), on the tree builder's macro
+       tree clustered by 2 within 30 um, no tree below a copy; balance
+     - 158
+     - 388
+     - 206.4 to 328.6
+     - 122.2
+     - 277.0
+     - 59.2
+   * - macro_tree_16_tuned
+     - as above, copies moved to taps a few a round instead of the balance
+     - 158
+     - 439
+     - 190.2 to 376.2
+     - 186.0
+     - 274.4
+     - 2.8
+   * - subtrees_10
+     - copies of up to 10 registers, each with a tree of its own; balance
+     - 259
+     - 1,212
+     - 184.5 to 369.1
+     - 184.6
+     - 300.9
+     - -131.4
+   * - stand_ins_16
+     - copies of up to 16 (ICGx3); a flop stands in for each copy while the
+       register tree is built, and the copy then hangs one level above its
+       stand-in's leaf; tuned
+     - 158
+     - 362
+     - 207.2 to 351.2
+     - 144.0
+     - 263.9
+     - 61.8
+   * - stand_ins_24
+     - as above, copies of up to 24 (ICGx4)
+     - 112
+     - 364
+     - 200.0 to 328.4
+     - 128.4
+     - 263.1
+     - 75.5
+   * - leaf_gates
+     - one copy for each gate on each leaf of a register tree built without
+       the gates, fed from the leaf's parent
+     - 762
+     - 580
+     - 197.9 to 313.8
+     - 115.8
+     - 272.2
+     - -195.4
+   * - no_gates
+     - every gated register clocked from the root: not a legal design, the
+       tree builder's own bound on this placement
+     - 24 (idle)
+     - 628
+     - 236.9 to 321.0
+     - 84.1
+     - 289.7
+     - 84.7
+
+Gate copies lower the median insertion from 348 to about 265 ps and take
+about half the clock buffers, but no trial comes within 100 ps.
+Each gated trial also prints the clock arrival of the copies that drive
+registers only and their delay to the mean of their registers:
+
+.. code-block:: text
+
+   trial macro_tree_16: 154 gates that drive registers only, clock arrival 191.7 to 268.2 ps, delay to their registers 35.5 to 82.0 ps
+   trial stand_ins_16: 154 gates that drive registers only, clock arrival 204.3 to 290.4 ps, delay to their registers 37.7 to 83.0 ps
+   trial stand_ins_24: 103 gates that drive registers only, clock arrival 203.7 to 272.8 ps, delay to their registers 41.9 to 60.9 ps
+
+* On the macro tree the copies hang on a tree of their own whose arrivals at
+  the gates span 76.5 ps even after the balance, and the tree builder
+  matches the register tree to that tree's mean only.
+* A copy's own delay to its registers (35 to 83 ps at SS) is longer than a
+  leaf buffer's, so a copy among the registers must hang a level above its
+  stand-in's leaf. There the parent nets of gate-dense regions carry several
+  copies each, and the copies' clock arrivals spread over 69 to 86 ps.
+  Moving copies to other taps, ten a round, widened the spread in every round
+  but one of stand_ins_24 and was undone; in stand_ins_16 it took the spread
+  from 160.5 to 144.7 ps.
+* A copy for each gated leaf needs 738 copies, since the tree builder's
+  clusters mix registers of different gates, and its enables miss setup by
+  195.4 ps.
+* Even without gates the tree builder leaves 84.1 ps, so a gated tree has
+  about 16 ps to lose, on an estimate that moved single gated trees by up to
+  35 ps on global routes (run recovery_gr).
+
+The flow therefore keeps Release 1.2's balanced tree, and the target stays
+open.
+The trials were judged on the tree's placement estimate only, and none was
+routed.
+``signoff run --only equiv,structure,crossings`` with the databases of
+macro_tree_16 and stand_ins_24 as the final layout passed all three checks,
+so the copies themselves broke none of them.
+
 What failed or went unchecked
 -----------------------------
 
-* The clock spread target of 100 ps is missed by every variant above; it
-  stays open (``signoff/pending``) with the release build's figure.
+* The clock spread target of 100 ps is missed by every variant above, the
+  gate copies included; it stays open (``signoff/pending``) with the release
+  build's figure.
 * The tree variants were judged on the tree's estimate only; none was routed.

@@ -26,6 +26,8 @@ Every own check passed but the clock report, whose new target is not met
 The build repeated run release_1_2_first_eco byte for byte, views, GDS and
 SPEF included.
 Every figure below comes from that build unless its row says otherwise.
+Later commits add the tree-stage trials of run recovery_gate_copies, their
+records and documents; they change no stage's input.
 
 Release 1.2 recovers the area that hold repair took in Release 1.1 (commit
 662f450, *Release 1.1*), which stays buildable from its own commit.
@@ -60,6 +62,11 @@ column, by the same scripts) and on this release's build:
 
 The `clk` spread is not met: the balanced tree brought it from 245.0 to
 136.8 ps, and three attempts left it above 100 ps (*Area recovery*).
+A fourth attempt after the release, trees in which the clock gates are copied
+down to groups of nearby registers, came to 122.2 ps at best on the tree's
+estimate, while the tree builder alone, with every gate taken out, leaves
+84.1 ps (run recovery_gate_copies, `make trial-gate-copies`); the flow keeps
+the balanced tree.
 Each gated branch takes its gate plus two to four buffer levels below a tap
 that the gates' tree reaches at 150 ps or later, which keeps the insertion
 near 350 ps at SS, and at that insertion the early and late timing of one pin
@@ -217,6 +224,7 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs the block off.
 | `make hold-buffers` | the hold buffers of the final layout by what they feed, failing on any that feeds both a scan input and functional pins (`make hold-buffers-test`: its failing cases) |
 | `make cell-count` | the placed cells of the final layout by class, against the 39,400 target (`make cell-count-test`: its failing case) |
 | `make clock-report` | clock insertion at SS and FF, arrival by clock-gate tree, and the `clk` spread at SS against 100 ps (`make clock-report-test`: its failing case) |
+| `make trial-gate-copies TRIAL=name` | one tree-stage trial of run recovery_gate_copies on the placed database, printing the `clk` latency at SS on the placement estimate (`runs/trials/gate_copies.sh` names the trials) |
 | `make drc-markers` | where the markers of the rules that the sign-off does not judge lie |
 | `make pin-map` | pin map, supply straps and scan chains of the final layout |
 | `make picture-final` | the picture of the routed layout |
