@@ -39,3 +39,4 @@ release_1_2_first,fa3b8c6,2026-12-25,GDS and sign-off,43.6,0.0,12.4,0,0,5155.3,3
 release_1_2_first_eco,e9e357c,2026-12-25,GDS and sign-off,43.7,0.0,12.4,0,0,5155.3,38541,same clone; ECO lane stage floor of e12da5c upsized one mux; make signoff SIGNOFF PASS; lane stage spread 79.2 ps; clk spread 136.8 ps open
 release_1_2,137c2b5,2026-12-25,GDS and sign-off,43.7,0.0,12.4,0,0,5155.3,38541,fresh clone of e12da5c; make signoff from an empty build folder SIGNOFF PASS; --release at 137c2b5 SIGNOFF PASS; databases and views byte-identical to release_1_2_first_eco; lane stage spread 79.2 ps; clk spread 136.8 ps open
 recovery_gate_copies,559265d,2026-12-25,tree (trials),59.2,,,,,,,after Release 1.2; eight tree-stage trials on the release placement; clock gates copied to groups of nearby registers; best clk spread 122.2 ps on the estimate (macro_tree_16; stock 138.2; no gates 84.1); flow unchanged
+vt_recovery_trial,e710d1e,2026-12-25,trial on final layout,52.4,,,,,,,release_1_2 layout; 4841 of 9676 LVT cells back to RVT above a 145 ps floor; setup and hold unchanged; lane stage spread 79.2 to 64.3 ps; leakage at TT -3.6 uW; not applied

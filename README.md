@@ -26,8 +26,9 @@ Every own check passed but the clock report, whose new target is not met
 The build repeated run release_1_2_first_eco byte for byte, views, GDS and
 SPEF included.
 Every figure below comes from that build unless its row says otherwise.
-Later commits add the tree-stage trials of run recovery_gate_copies, their
-records and documents; they change no stage's input.
+Later commits add the trials of runs recovery_gate_copies and
+vt_recovery_trial, their records and documents; they change no stage's
+input.
 
 Release 1.2 recovers the area that hold repair took in Release 1.1 (commit
 662f450, *Release 1.1*), which stays buildable from its own commit.
@@ -195,7 +196,10 @@ Open and known weaknesses:
   lane stages' setup at SS in the func mode only.
 * The lane stages keep their setup margin mostly by LVT swaps (9,676 LVT
   cells, 25.1%); the LVT cells that the recovered setup slack no longer needs
-  were not returned to RVT as a step of their own.
+  were not returned to RVT as a step of their own. A trial on the release
+  layout (run vt_recovery_trial, `make trial-vt-recovery`) returned 4,841 of
+  them above a 145 ps floor with no loss of setup or hold and a lane stage
+  spread of 64.3 ps, for 3.6 uW of leakage at TT; it is not applied.
 * The static drop is fed over all M7 straps and leaves out the chip grid,
   and the sign-off adds the stated macro power to the macros' Liberty power,
   so the drop assumes about twice the macro power of the specification.
@@ -225,6 +229,7 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs the block off.
 | `make cell-count` | the placed cells of the final layout by class, against the 39,400 target (`make cell-count-test`: its failing case) |
 | `make clock-report` | clock insertion at SS and FF, arrival by clock-gate tree, and the `clk` spread at SS against 100 ps (`make clock-report-test`: its failing case) |
 | `make trial-gate-copies TRIAL=name` | one tree-stage trial of run recovery_gate_copies on the placed database, printing the `clk` latency at SS on the placement estimate (`runs/trials/gate_copies.sh` names the trials) |
+| `make trial-vt-recovery` | the trial of run vt_recovery_trial on the final layout: LVT cells with room returned to RVT above a setup floor, figures before and after, no database written |
 | `make drc-markers` | where the markers of the rules that the sign-off does not judge lie |
 | `make pin-map` | pin map, supply straps and scan chains of the final layout |
 | `make picture-final` | the picture of the routed layout |
