@@ -244,8 +244,7 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs the block off.
 lock,design,bench,coverage,mutants`, the four-state reset test and its failing case,
 the flow through global placement with the floorplan check and its failing
 cases, and `signoff run --early` on the placed database.
-It passed in 1,126 s on 8 threads from a fresh clone of commit fa3b8c6 with an
-empty `HOME` (`.ci/run`), beside the build of run release_1_2_first; later
-commits change the ECO, views, records and documents only, which CI does not
-run.
+It passed in 769 s on 8 threads from a fresh clone of commit 79fa876 with an
+empty `HOME` (`.ci/run`), beside two trial runs of 2 threads each; later
+commits change the README only.
 `build/` holds every generated file and is never committed.
