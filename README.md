@@ -245,6 +245,6 @@ lock,design,bench,coverage,mutants`, the four-state reset test and its failing c
 the flow through global placement with the floorplan check and its failing
 cases, and `signoff run --early` on the placed database.
 It passed in 769 s on 8 threads from a fresh clone of commit 79fa876 with an
-empty `HOME` (`.ci/run`), beside two trial runs of 2 threads each; later
+empty `HOME` (`.ci/run`), beside five tree-stage trial runs; later
 commits change the README only.
 `build/` holds every generated file and is never committed.
