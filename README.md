@@ -65,9 +65,9 @@ The `clk` spread is not met: the balanced tree brought it from 245.0 to
 136.8 ps, and three attempts left it above 100 ps (*Area recovery*).
 A fourth attempt after the release, trees in which the clock gates are copied
 down to groups of nearby registers, came to 122.2 ps at best on the tree's
-estimate, while the tree builder alone, with every gated register clocked from the root, leaves
-84.1 ps (run recovery_gate_copies, `make trial-gate-copies`); the flow keeps
-the balanced tree.
+estimate, while the tree builder alone, with every gated register clocked
+from the root, leaves 84.1 ps (run recovery_gate_copies, `make
+trial-gate-copies`); the flow keeps the balanced tree.
 Each gated branch takes its gate plus two to four buffer levels below a tap
 that the gates' tree reaches at 150 ps or later, which keeps the insertion
 near 350 ps at SS, and at that insertion the early and late timing of one pin
