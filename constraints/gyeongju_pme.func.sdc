@@ -71,9 +71,10 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[8]}]
 set core_reset_stage [get_pins u_core_reset_sync/first_stage*/D]
 set cfg_reset_stages [get_pins {u_cfg_reset_sync/first_stage*/D u_core_cfg_reset_sync/first_stage*/D}]
 
-# rst_n is asynchronous and reaches only its synchronizer. Bound it to its input
-# delay plus one clk period.
-set_max_delay 1312 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stage
+# rst_n reaches only its synchronizer. The interface counts the core's reset
+# edges from the clk edge after the pin changes, so a change launched by a clk
+# register must reach the first stage within that period: rst_n is timed like
+# any other clk input, its 375 ps input delay within the 937 ps period.
 # The synchronizer absorbs any arrival time, so hold is not checked
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_stage
 
@@ -110,8 +111,9 @@ set_false_path -hold -from $held_fields -to $copied_fields
 set read_data [get_pins u_cfg_port/core_read_data*/CLK]
 set returned_data [get_pins u_cfg_port/cfg_rdata*/D]
 # The read data stay fixed from before the acknowledge level rises until the
-# handshake ends, and cfg_clk samples them two cycles after the level. One clk
-# period keeps them ahead of the synchronized level.
+# handshake ends, and no reset clears them, so they are stable whenever cfg_clk
+# samples them, two cycles after the level. One clk period keeps them ahead of
+# the synchronized level.
 set_max_delay 937 -ignore_clock_latency -from $read_data -to $returned_data
 # The data are stable whenever they are sampled, so hold is not checked
 set_false_path -hold -from $read_data -to $returned_data

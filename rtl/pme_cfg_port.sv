@@ -114,7 +114,9 @@ module pme_cfg_port (
 
     // Core clock side, reset only by the control reset so that a core reset
     // cannot change the acknowledge or its data while the control side samples
-    // them.
+    // them. No reset clears the read data: the control reset reaches this side
+    // several cfg_clk edges before the control side, which can still sample
+    // them until its own synchronizer acts. Only the handshake changes them.
 
     pme_sync u_request_sync (
         .clk(clk),
@@ -129,7 +131,6 @@ module pme_cfg_port (
             core_state <= CORE_IDLE;
             access_valid <= 1'b0;
             acknowledge_level <= 1'b0;
-            core_read_data <= '0;
         end else begin
             case (core_state)
                 CORE_IDLE: begin

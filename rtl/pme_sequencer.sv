@@ -173,12 +173,13 @@ module pme_sequencer #(
         unload_count <= slot_count[9:0];
     end
 
-    // Phase for the status register
+    // Phase for the status register, one cycle behind the mode except at the
+    // edge that raises the grant, where it rises with the grant
     always_ff @(posedge clk) begin
         if (rst) begin
             phase <= PHASE_IDLE;
         end else if (mode == IDLE) begin
-            phase <= PHASE_IDLE;
+            phase <= hold ? PHASE_IDLE : PHASE_LOAD;
         end else if (mode == LOAD) begin
             phase <= PHASE_LOAD;
         end else if (slot < SPECTRAL) begin

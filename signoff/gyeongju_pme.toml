@@ -67,7 +67,7 @@ reason = "request fields held stable in cfg_clk registers for the whole handshak
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_port.core_read_data"]
-reason = "read data held stable from before the acknowledge level rises until it falls, sampled when the synchronized acknowledge rises"
+reason = "read data held stable from before the acknowledge level rises until it falls, cleared by no reset, sampled when the synchronized acknowledge rises"
 
 # Reset pins
 [[crossing]]

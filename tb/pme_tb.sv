@@ -1109,10 +1109,53 @@ module pme_tb;
     cfg_write(ADDR_CONTROL, 0);
     wait_grant(100, "after HOLD was cleared");
 
+    // a STATUS read held across a core reset is taken in the cycle in which the grant rises again
+    note("STATUS read held across a core reset with HOLD clear");
+    fork
+      begin
+        @(negedge clk);
+        pulse_core_reset(CORE_RESET_CYCLES + 40);
+      end
+      begin
+        wait_clk(2);
+        cfg_read(ADDR_STATUS, value);
+        check(last_access.acknowledged && last_access.answered > core_rise_cycle + 2,
+              $sformatf("STATUS read held across the core reset: acknowledged %0d at cycle %0d, core left reset at %0d",
+                        last_access.acknowledged, last_access.answered, core_rise_cycle + 2));
+        note($sformatf("STATUS read held across the core reset returned %08h", value));
+      end
+    join
+
     // full grid after the mid-spectral reset, small enough that no stage halves
     stream_grid(QUIET, 0);
     wait_outputs();
     cfg_expect(ADDR_GRIDS, 1, "after the last grid");
+  endtask
+
+  // Read STATUS and pull cfg_rst_n a number of cfg_clk cycles before the edge that samples the
+  // acknowledge, at a random point in the cycle. An acknowledge that still comes carries the data.
+  task automatic read_at_cfg_reset(input int cycles_before, input logic [31:0] expected);
+    int acks_before;
+    logic [31:0] data;
+
+    repeat (6) @(negedge cfg_clk);
+    acks_before = acks_seen;
+    fork
+      cfg_read(ADDR_STATUS, data);
+      begin
+        wait (cfg_req);
+        @(negedge cfg_clk);
+        while (request_edge < 0)
+          @(negedge cfg_clk);
+        repeat (REGISTER_ACK - cycles_before) @(posedge cfg_clk);
+        #(0.05 + random_below(3900) / 1000.0);
+        pulse_cfg_reset(CFG_RESET_CYCLES + 1);
+      end
+    join
+    if (acks_seen != acks_before)
+      check(last_ack_data == expected,
+            $sformatf("STATUS read with cfg_rst_n falling %0d cfg_clk cycles before its acknowledge returned %08h, expected %08h",
+                      cycles_before, last_ack_data, expected));
   endtask
 
   // Control reset alone, with a grid running
@@ -1155,6 +1198,11 @@ module pme_tb;
     check(reads_acknowledged < 8, "a control reset did not stop the reads in progress");
     cfg_expect(ADDR_CONTROL, 0, "first access after a control reset, HOLD cleared", 1);
     expect_status(status_word(2), "forward transform after a control reset");
+
+    // a read acknowledged as cfg_rst_n falls carries its data
+    note("control resets one to three cfg_clk cycles before a STATUS read is acknowledged");
+    for (int trial = 0; trial < 24; trial++)
+      read_at_cfg_reset(1 + trial % 3, status_word(2));
 
     // a table write waiting for the spectral pass, cut by a control reset; the bus then carries another slot
     wait_until(loaded + SPECTRAL_START + 300);

@@ -253,6 +253,8 @@ function automatic void check_read(input access_t access);
     check(access.data[6:4] <= 5, $sformatf("STATUS read %08h, PHASE above 5", access.data));
     check(access.data[0] == (access.data[6:4] == 0),
           $sformatf("STATUS read %08h, IDLE does not match PHASE", access.data));
+    check(!access.data[1] || access.data[6:4] == 1,
+          $sformatf("STATUS read %08h, GRANT 1 with PHASE %0d", access.data, access.data[6:4]));
   end else if (access.address >= ADDR_DROPPED && access.address <= ADDR_EXPONENT) begin
     low = access.model_issued < access.model_answered ? access.model_issued : access.model_answered;
     high = access.model_issued < access.model_answered ? access.model_answered : access.model_issued;
