@@ -45,10 +45,15 @@ can differ.
        control reset changes.
      - high
      - The core copies the request fields when the synchronized request rises; its
-       acknowledge and read-data registers are cleared only by the handshake and
-       the synchronized control reset.
-     - Testbench runs ``reset_cfg``, ``reset_both`` and ``handshake_sweep``, and the
-       table write stalled by the spectral pass in run ``table``.
+       acknowledge register is cleared only by the handshake and the
+       synchronized control reset, and its read-data register only by the
+       handshake, since the control side can still sample it for several
+       ``cfg_clk`` edges after the synchronized control reset has acted in the
+       core.
+     - Testbench runs ``reset_cfg`` (with control resets one to three
+       ``cfg_clk`` cycles before a read's acknowledge), ``reset_both`` and
+       ``handshake_sweep``, and the table write stalled by the spectral pass in
+       run ``table``.
    * - R4
      - A halving butterfly of +20,000 and -20,000 gives 40,000 at the pre-adder,
        which wraps in a 16-bit operand; conj(-32,768) does not fit in 16 bits.
@@ -198,7 +203,7 @@ can differ.
        ``acknowledge_level``, and lowers the level only after
        ``request_level`` has fallen at that same ``cfg_clk`` edge and crossed
        back. So every sample sees the current access's data, and the cleared
-       value is never sampled. The control reset still clears it.
+       value is never sampled. No reset clears it.
      - Read data checked in every testbench run, and runs ``reset_cfg``,
        ``reset_both`` and ``handshake_sweep``.
    * - M100

@@ -282,15 +282,13 @@ Bring the block up as follows:
 3. Hold each low for at least its minimum low time.
 4. Release them in either order.
 
-While ``rst_n`` is in effect, ``grid_in_grant`` and ``pot_out_valid`` are low,
-so ``pot_out_data`` and ``pot_out_exp`` are 0.
-While ``cfg_rst_n`` is in effect, ``cfg_ack`` and ``cfg_rdata`` are 0.
 The control reset clears HOLD, so after both resets the engine raises the
 grant without a control access.
 A core reset cuts an output grid without a marker, so the interpolation unit
 must restart its beat count with ``rst_n``.
-The minimum low times and the exact clock edges at which each reset takes and
-loses effect are given in *Gyeongju-PME interface*, section Resets.
+What each reset does at the ports, its minimum low time, the exact clock
+edges at which it takes and loses effect, and when the clocks must run are
+given in *Gyeongju-PME interface*, section Resets.
 The ``scan_out`` pins follow the last flop of each chain in every mode, and
 carry no meaning outside scan shift.
 

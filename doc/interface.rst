@@ -153,6 +153,9 @@ Grid input
 
 The engine raises ``grid_in_grant`` when it is idle, not in reset and the HOLD
 bit is 0.
+With HOLD at 0 it raises the grant at the edge that samples the previous
+grid's last output beat, and within two cycles of HOLD being cleared in an
+idle engine; after a core reset, within the bound given in section Resets.
 A beat is accepted at a rising edge of ``clk`` where both ``grid_in_valid``
 and ``grid_in_grant`` are 1.
 Accepted beats are beats 0 to 1,023 of one grid, in order, and may come with
@@ -269,8 +272,9 @@ The table is busy with the spectral pass from the 12,422nd to the 14,493rd
 rising edge of ``clk`` after the edge that accepts the grid's last input beat,
 2,072 edges in all: the last 12 cycles of the last forward pass and the first
 2,060 of the spectral pass.
-A table access that reaches the table in that window waits until it ends,
-at most 2,072 ``clk`` cycles.
+A table access whose read step, the fifth ``clk`` edge after the one that
+first samples the request, falls in that window waits until it ends, at most
+2,072 ``clk`` cycles.
 A table access that a control reset cuts after the core has started it still
 finishes there, and a table access that comes after it waits up to five more
 ``clk`` cycles, which adds one edge.
@@ -327,7 +331,8 @@ control access is idempotent.
      - EXPONENT
      - read
      - 0 on ``rst_n``
-     - bits 5:0: exponent of the last grid whose output has started
+     - bits 5:0: exponent of the last grid whose output has started, taken up
+       to eight cycles before its first output beat
 
 Unused bits read 0.
 Any other address reads 0 and ignores writes, and is acknowledged as usual.
@@ -339,6 +344,8 @@ word, which no spectral read can split.
 PHASE is 0 idle, 1 load (grant high), 2 forward transform, 3 spectral pass,
 4 inverse transform and 5 unload.
 IDLE is 1 when PHASE is 0.
+PHASE follows the convolution schedule of *Gyeongju-PME specification* to
+within one cycle.
 
 Changing the influence table
 ----------------------------
@@ -347,6 +354,9 @@ Write HOLD to 1, read STATUS until IDLE is 1, write the table, and write HOLD
 to 0.
 With HOLD at 1 the engine finishes any grid that it has granted and then stays
 idle, so no convolution can use a half-updated table.
+A granted engine goes idle only after its grid or a core reset, which HOLD
+survives, so when no grid is coming, as after bring-up, pulse ``rst_n`` after
+writing HOLD to 1.
 
 Where requests meet
 -------------------
@@ -375,7 +385,8 @@ Where requests meet
    * - Control request at a control reset, not yet started in the core
      - dropped, no acknowledge
    * - Control request at a control reset, already started in the core
-     - its write takes effect, no acknowledge
+     - its table write takes effect, HOLD ends at 0, and no acknowledge is
+       given
    * - Table write already started in the core when both resets come together
      - order free: the slot holds the old or the new value, never a mix, and no
        acknowledge is given
@@ -405,9 +416,14 @@ Resets
        of the reset ending when HOLD is 0
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
-     - ``cfg_ack`` and ``cfg_rdata`` 0; HOLD cleared; the core keeps running
+     - the port is in reset from the third rising edge of ``cfg_clk`` after
+       the pin falls to the second after it rises, and ``cfg_ack`` and
+       ``cfg_rdata`` are 0 after each of those edges; HOLD is 0 from the third
+       rising edge of ``clk`` after the pin falls; the core keeps running
 
 Both clocks must run during either reset.
+At other times ``cfg_clk`` may stop while no request lies between its request
+edge and the edge that samples its acknowledge.
 
 Integration notes
 -----------------

@@ -421,7 +421,8 @@ so a beat sampled at edge E and a beat sampled at edge E + 1 are one cycle
 apart.
 
 The banks hold exactly one grid, so the engine raises the grant for the next
-grid only once the last output beat of the previous grid has left.
+grid only once the last output beat of the previous grid has left (the edge
+is given in *Gyeongju-PME interface*, section Grid input).
 
 Clocks, resets and modes
 ------------------------
@@ -459,7 +460,8 @@ flops) and used synchronously, because no ASAP7 scan flop has an asynchronous
 reset.
 The control reset is also synchronized into the ``clk`` domain, where it clears
 the core side of the handshake and the CONTROL register.
-Both clocks must run while a reset is asserted.
+What each reset does at the ports, at which clock edges, and when the clocks
+must run are given in *Gyeongju-PME interface*, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -483,14 +485,8 @@ Both clocks must run while a reset is asserted.
 The minimum lengths cover the two synchronizer flops, the clock-gate latches
 and the widest handshake in flight with margin: 4 ``cfg_clk`` cycles are 17
 ``clk`` cycles.
-The core is in reset at every rising edge of ``clk`` from the third after
-``rst_n`` falls to the second after it rises.
-A beat sampled at any of those edges is neither accepted nor counted, and one
-sampled at the third edge after ``rst_n`` rises is handled normally.
-``grid_in_grant`` and ``pot_out_valid`` are low in every cycle that follows
-such an edge, and the core does not start a control access.
+While the core is in reset it does not start a control access.
 A request held across a core reset is carried out once the core leaves reset.
-A control reset alone leaves the core running.
 A core reset cuts an output grid with no marker: the interpolation unit must
 restart its beat count with ``rst_n``.
 
