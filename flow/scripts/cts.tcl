@@ -139,6 +139,10 @@ clock_tree_synthesis \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # Collect the leaf nets of the register trees
+# A leaf of the clock gates' own tree clocks no register and arrives a
+# register tree's depth earlier, so it is left out: an SRAM hung there came
+# about 150 ps early in run release_1_2_2_first, and the balance then moved the
+# gates' root buffer down the register tree.
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} {
@@ -147,7 +151,8 @@ foreach inst [$block getInsts] {
     set net [[$inst findITerm Y] getNet]
     set drives_register 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" &&
+            ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
             set drives_register 1
         }
     }
