@@ -73,8 +73,9 @@ set cfg_reset_stages [get_pins {u_cfg_reset_sync/first_stage*/D u_core_cfg_reset
 
 # rst_n reaches only its synchronizer. The interface counts the core's reset
 # edges from the clk edge after the pin changes, so a change launched by a clk
-# register must reach the first stage within that period: rst_n is timed like
-# any other clk input, its 375 ps input delay within the 937 ps period.
+# register must reach the first stage within that period. Bound it like any
+# other clk input, its 375 ps input delay within the 937 ps period.
+set_max_delay 937 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stage
 # The synchronizer absorbs any arrival time, so hold is not checked
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_stage
 

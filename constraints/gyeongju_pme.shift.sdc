@@ -53,9 +53,9 @@ set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 set core_reset_stage [get_pins u_core_reset_sync/first_stage*/D]
 set cfg_reset_stages [get_pins {u_cfg_reset_sync/first_stage*/D u_core_cfg_reset_sync/first_stage*/D}]
 
-# rst_n reaches only its synchronizer and is held inactive in shift. Its setup
-# is timed like the other clk inputs; the functional constraints give its
-# binding bound, its input delay within the 937 ps period.
+# rst_n is asynchronous and reaches only its synchronizer. Bound it to its input
+# delay plus the functional clk period of 937 ps.
+set_max_delay 3937 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stage
 # The synchronizer absorbs any arrival time, so hold is not checked
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_stage
 
