@@ -449,6 +449,32 @@ proc unrouted_nets {block} {
     return $count
 }
 
+# Count the violations of the last detailed route
+proc route_violations {} {
+    global report_dir
+    if {![file exists $report_dir/eco_drc.rpt]} {
+        return 0
+    }
+    set report [open $report_dir/eco_drc.rpt]
+    set count [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+    return $count
+}
+
+# Clear every wire and route again, keeping the guides
+proc route_every_net {reason} {
+    global block report_dir
+    puts "eco: $reason, routing every net again"
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [unrouted_nets $block] nets to route again"
+    file delete $report_dir/eco_drc.rpt
+    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+}
+
 # Route the changed nets in detail
 # The router can stop on a pin without an access point (DRT-1231) beside a
 # changed cell, where a neighbour's old wire covers every access point. The
@@ -459,18 +485,12 @@ proc route_changed {} {
     global block report_dir route_output
     set reach [ord::microns_to_dbu 2.0]
     for {set round 1} {1} {incr round} {
+        file delete $report_dir/eco_drc.rpt
         if {![catch {tee -variable route_output [list detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1]} message]} {
             break
         }
         if {$round > 5 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_output -> blocked]} {
-            puts "eco: detailed routing stopped ($message), routing every net again"
-            foreach net [$block getNets] {
-                if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-            }
-            puts "eco: [unrouted_nets $block] nets to route again"
-            detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+            route_every_net "detailed routing stopped ($message)"
             break
         }
         # The database keeps the escapes of a name with brackets, so the name
@@ -494,6 +514,17 @@ proc route_changed {} {
         }
         puts "eco: round $round, no access at $blocked, cleared the nets of $neighbours cells, [unrouted_nets $block] nets to route again"
     }
+
+    # Route every net again when violations are left
+    # The router left 317 spacing violations between clock pins and the rails
+    # in run release_1_2_2_second, unchanged over its last iterations, where
+    # the route stage's full route of the same cells had ended clean.
+    set violations [route_violations]
+    if {$violations > 0} {
+        route_every_net "$violations routing violations left"
+        set violations [route_violations]
+    }
+    puts "eco: $violations routing violations"
 }
 
 
