@@ -43,3 +43,7 @@ vt_recovery_trial,e710d1e,2026-12-25,trial on final layout,52.4,,,,,,,release_1_
 recovery_clock_pads,5e9edb3,2026-12-25,global route (trial),7.3,,-6.5,,,,,after Release 1.2; make trial-clock-pads at 4 threads on the release global-route database; 198 pad stages in four rounds; clk spread on global routes 140.7 to 83.8 ps; slacks before repair; no database written
 release_1_2_1,f5ddb25,2026-12-25,GDS and sign-off,33.0,0.0,12.3,0,0,5182.2,38778,fresh clone of 5e9edb3; make signoff failed only rebuilt on Release 1.2's views; --release at f5ddb25 SIGNOFF PASS; every own check passed; 205 clock pads; clk spread 91.5 ps at SS; lane stage spread 74.4 ps
 release_1_2_1_repeat,bab5838,2026-12-26,GDS and views,33.0,0.0,12.3,0,0,5182.2,38778,second fresh clone; make views at 8 threads; routed ECO and final databases DEF netlist SPEF GDS and every view byte-identical to release_1_2_1
+release_1_2_2_first,da5ef80,2026-12-26,global route (stopped),-29.6,-29.6,-22.4,,,,,fresh clone of da5ef80; make signoff at 8 threads stopped in the route stage; an SRAM on a leaf of the clock gates' tree and the gates' root moved by the balance; clk at SS 298.2 to 480.5 ps after the tree balance; pads took the global-route spread from 230.9 to 108.0 ps; slacks before the clock pads
+release_1_2_1_rebuild,f5ddb25,2026-12-26,clock tree (stopped),16.7,0.0,-39.9,,,,,fresh clone of f5ddb25 on a new machine of the same kind; make eco at 8 threads stopped after the tree stage; balanced tree 309.7 to 392.0 ps and constrained slacks as in runs recovery_gr and release_1_2_first; slacks before the tree stage's repair
+release_1_2_2_second,f089614,2026-12-26,ECO (stopped),33.1,0.0,10.8,,0,,,clone of da5ef80 moved to f089614 with synthesis to placement kept; clk at SS 277.5 to 376.4 ps after the tree balance; 180 pad stages took the global-route spread from 144.5 to 77.6 ps; 0 routing violations; stopped in the ECO once CI's early sign-off failed constrained (port_hold on rst_n); slacks before the ECO on extracted parasitics
+eco_ndr_trial,uncommitted,2026-12-26,ECO routing (trial),,,,,0,,,scratch sessions on the finish database of release_1_2_2_second at 4 and 6 threads: fillers removed and global route redone with no change; the first detailed-route iteration left 317 spacing violations with the tree's 124 non-default rules and 0 with them cleared; no database written
