@@ -31,35 +31,37 @@ set_load 8 [get_ports {cfg_ack cfg_rdata[*]}]
 set_load 4 [get_ports {scan_out[*]}]
 
 # Grid input stream
-set_input_delay -clock clk -reference_pin [get_pins {g_two_lanes.u_lane_1/direct_4[4]$_DFF_P_/CLK}] -max 375 [get_ports {grid_in_valid grid_in_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {g_two_lanes.u_lane_1/direct_4[4]$_DFF_P_/CLK}] -min 0 [get_ports {grid_in_valid grid_in_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {g_two_lanes.u_lane_1/direct_4[4]$_DFF_P_/CLK}] -max 375 [get_ports grid_in_grant]
-set_output_delay -clock clk -reference_pin [get_pins {g_two_lanes.u_lane_1/direct_4[4]$_DFF_P_/CLK}] -min 0 [get_ports grid_in_grant]
+set_input_delay -clock clk -reference_pin [get_pins {u_channel_1/read_capture[26]$_DFF_P_/CLK}] -max 375 [get_ports {grid_in_valid grid_in_data[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_channel_1/read_capture[26]$_DFF_P_/CLK}] -min 0 [get_ports {grid_in_valid grid_in_data[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_channel_1/read_capture[26]$_DFF_P_/CLK}] -max 375 [get_ports grid_in_grant]
+set_output_delay -clock clk -reference_pin [get_pins {u_channel_1/read_capture[26]$_DFF_P_/CLK}] -min 0 [get_ports grid_in_grant]
 
 # Potential output stream
-set_output_delay -clock clk -reference_pin [get_pins {g_two_lanes.u_lane_1/direct_4[4]$_DFF_P_/CLK}] -max 375 [get_ports {pot_out_valid pot_out_data[*] pot_out_exp[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {g_two_lanes.u_lane_1/direct_4[4]$_DFF_P_/CLK}] -min 0 [get_ports {pot_out_valid pot_out_data[*] pot_out_exp[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_channel_1/read_capture[26]$_DFF_P_/CLK}] -max 375 [get_ports {pot_out_valid pot_out_data[*] pot_out_exp[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_channel_1/read_capture[26]$_DFF_P_/CLK}] -min 0 [get_ports {pot_out_valid pot_out_data[*] pot_out_exp[*]}]
 
 # Control port
-set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port/cfg_rdata[17]$_SDFF_PP0_/CLK}] -max 2200 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*] cfg_rst_n}]
-set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port/cfg_rdata[17]$_SDFF_PP0_/CLK}] -min 0 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*] cfg_rst_n}]
-set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port/cfg_rdata[17]$_SDFF_PP0_/CLK}] -max 2200 [get_ports {cfg_ack cfg_rdata[*]}]
-set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port/cfg_rdata[17]$_SDFF_PP0_/CLK}] -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
+set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port/cfg_rdata[1]$_SDFF_PP0_/CLK}] -max 2200 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*] cfg_rst_n}]
+set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port/cfg_rdata[1]$_SDFF_PP0_/CLK}] -min 0 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*] cfg_rst_n}]
+set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port/cfg_rdata[1]$_SDFF_PP0_/CLK}] -max 2200 [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port/cfg_rdata[1]$_SDFF_PP0_/CLK}] -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 
 # Core reset and scan ports
-set_input_delay -clock clk -reference_pin [get_pins {g_two_lanes.u_lane_1/direct_4[4]$_DFF_P_/CLK}] -max 375 [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk -reference_pin [get_pins {g_two_lanes.u_lane_1/direct_4[4]$_DFF_P_/CLK}] -min 0 [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port/cfg_rdata[17]$_SDFF_PP0_/CLK}] -max 375 [get_ports {scan_in[8]}]
-set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port/cfg_rdata[17]$_SDFF_PP0_/CLK}] -min 0 [get_ports {scan_in[8]}]
-set_output_delay -clock clk -reference_pin [get_pins {g_two_lanes.u_lane_1/direct_4[4]$_DFF_P_/CLK}] -max 375 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk -reference_pin [get_pins {g_two_lanes.u_lane_1/direct_4[4]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port/cfg_rdata[17]$_SDFF_PP0_/CLK}] -max 375 [get_ports {scan_out[8]}]
-set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port/cfg_rdata[17]$_SDFF_PP0_/CLK}] -min 0 [get_ports {scan_out[8]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_channel_1/read_capture[26]$_DFF_P_/CLK}] -max 375 [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_channel_1/read_capture[26]$_DFF_P_/CLK}] -min 0 [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port/cfg_rdata[1]$_SDFF_PP0_/CLK}] -max 375 [get_ports {scan_in[8]}]
+set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port/cfg_rdata[1]$_SDFF_PP0_/CLK}] -min 0 [get_ports {scan_in[8]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_channel_1/read_capture[26]$_DFF_P_/CLK}] -max 375 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_channel_1/read_capture[26]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port/cfg_rdata[1]$_SDFF_PP0_/CLK}] -max 375 [get_ports {scan_out[8]}]
+set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port/cfg_rdata[1]$_SDFF_PP0_/CLK}] -min 0 [get_ports {scan_out[8]}]
 
 # Reset pins
-# rst_n is asynchronous and reaches only its synchronizer. Bound it to its input
-# delay plus one clk period.
-set_max_delay 1312 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_core_reset_sync/first_stage*/D]
+# rst_n reaches only its synchronizer. The interface counts the core's reset
+# edges from the clk edge after the pin changes, so a change launched by a clk
+# register must reach the first stage within that period. Bound it like any
+# other clk input, its 375 ps input delay within the 937 ps period.
+set_max_delay 937 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_core_reset_sync/first_stage*/D]
 # The synchronizer absorbs any arrival time, so hold is not checked
 set_false_path -hold -from [get_ports rst_n] -to [get_pins u_core_reset_sync/first_stage*/D]
 
@@ -90,8 +92,9 @@ set_max_delay 937 -ignore_clock_latency -from [get_pins u_cfg_port/held_*/CLK] -
 set_false_path -hold -from [get_pins u_cfg_port/held_*/CLK] -to [get_pins {u_cfg_port/access_write*/D u_cfg_port/access_address*/D}]
 
 # The read data stay fixed from before the acknowledge level rises until the
-# handshake ends, and cfg_clk samples them two cycles after the level. One clk
-# period keeps them ahead of the synchronized level.
+# handshake ends, and no reset clears them, so they are stable whenever cfg_clk
+# samples them, two cycles after the level. One clk period keeps them ahead of
+# the synchronized level.
 set_max_delay 937 -ignore_clock_latency -from [get_pins u_cfg_port/core_read_data*/CLK] -to [get_pins u_cfg_port/cfg_rdata*/D]
 # The data are stable whenever they are sampled, so hold is not checked
 set_false_path -hold -from [get_pins u_cfg_port/core_read_data*/CLK] -to [get_pins u_cfg_port/cfg_rdata*/D]

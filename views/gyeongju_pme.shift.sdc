@@ -29,16 +29,16 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 8 [all_outputs]
 
 # Ports on clk
-set_input_delay -clock clk -reference_pin [get_pins {u_grid_in/beat_data[33]$_DFF_P_/CLK}] -max 3000 [get_ports {rst_n scan_en grid_in_valid grid_in_data[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_grid_in/beat_data[33]$_DFF_P_/CLK}] -min 0 [get_ports {rst_n scan_en grid_in_valid grid_in_data[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_grid_in/beat_data[33]$_DFF_P_/CLK}] -max 3000 [get_ports {grid_in_grant pot_out_valid pot_out_data[*] pot_out_exp[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_grid_in/beat_data[33]$_DFF_P_/CLK}] -min 0 [get_ports {grid_in_grant pot_out_valid pot_out_data[*] pot_out_exp[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_addr_gen/write_field_delay[1][19]$_DFF_P_/CLK}] -max 3000 [get_ports {rst_n scan_en grid_in_valid grid_in_data[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_addr_gen/write_field_delay[1][19]$_DFF_P_/CLK}] -min 0 [get_ports {rst_n scan_en grid_in_valid grid_in_data[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_addr_gen/write_field_delay[1][19]$_DFF_P_/CLK}] -max 3000 [get_ports {grid_in_grant pot_out_valid pot_out_data[*] pot_out_exp[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_addr_gen/write_field_delay[1][19]$_DFF_P_/CLK}] -min 0 [get_ports {grid_in_grant pot_out_valid pot_out_data[*] pot_out_exp[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # Ports on cfg_clk
-set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port/cfg_rdata[17]$_SDFF_PP0_/CLK}] -max 3000 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*] cfg_rst_n scan_in[8]}]
-set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port/cfg_rdata[17]$_SDFF_PP0_/CLK}] -min 0 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*] cfg_rst_n scan_in[8]}]
-set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port/cfg_rdata[17]$_SDFF_PP0_/CLK}] -max 3000 [get_ports {cfg_ack cfg_rdata[*] scan_out[8]}]
-set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port/cfg_rdata[17]$_SDFF_PP0_/CLK}] -min 0 [get_ports {cfg_ack cfg_rdata[*] scan_out[8]}]
+set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port/cfg_rdata[1]$_SDFF_PP0_/CLK}] -max 3000 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*] cfg_rst_n scan_in[8]}]
+set_input_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port/cfg_rdata[1]$_SDFF_PP0_/CLK}] -min 0 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*] cfg_rst_n scan_in[8]}]
+set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port/cfg_rdata[1]$_SDFF_PP0_/CLK}] -max 3000 [get_ports {cfg_ack cfg_rdata[*] scan_out[8]}]
+set_output_delay -clock cfg_clk -reference_pin [get_pins {u_cfg_port/cfg_rdata[1]$_SDFF_PP0_/CLK}] -min 0 [get_ports {cfg_ack cfg_rdata[*] scan_out[8]}]
 
 # Reset pins
 # rst_n is asynchronous and reaches only its synchronizer. Bound it to its input
@@ -72,8 +72,8 @@ set_max_delay 937 -ignore_clock_latency -from [get_pins u_cfg_port/held_*/CLK] -
 # The fields are stable whenever they are copied, so hold is not checked
 set_false_path -hold -from [get_pins u_cfg_port/held_*/CLK] -to [get_pins {u_cfg_port/access_write*/D u_cfg_port/access_address*/D}]
 
-# The read data stay fixed for the whole acknowledge. Keep the functional bound
-# of 937 ps.
+# The read data stay fixed for the whole acknowledge, and no reset clears them.
+# Keep the functional bound of 937 ps.
 set_max_delay 937 -ignore_clock_latency -from [get_pins u_cfg_port/core_read_data*/CLK] -to [get_pins u_cfg_port/cfg_rdata*/D]
 # The data are stable whenever they are sampled, so hold is not checked
 set_false_path -hold -from [get_pins u_cfg_port/core_read_data*/CLK] -to [get_pins u_cfg_port/cfg_rdata*/D]
