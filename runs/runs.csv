@@ -47,3 +47,4 @@ release_1_2_2_first,da5ef80,2026-12-26,global route (stopped),-29.6,-29.6,-22.4,
 release_1_2_1_rebuild,f5ddb25,2026-12-26,clock tree (stopped),16.7,0.0,-39.9,,,,,fresh clone of f5ddb25 on a new machine of the same kind; make eco at 8 threads stopped after the tree stage; balanced tree 309.7 to 392.0 ps and constrained slacks as in runs recovery_gr and release_1_2_first; slacks before the tree stage's repair
 release_1_2_2_second,f089614,2026-12-26,ECO (stopped),33.1,0.0,10.8,,0,,,clone of da5ef80 moved to f089614 with synthesis to placement kept; clk at SS 277.5 to 376.4 ps after the tree balance; 180 pad stages took the global-route spread from 144.5 to 77.6 ps; 0 routing violations; stopped in the ECO once CI's early sign-off failed constrained (port_hold on rst_n); slacks before the ECO on extracted parasitics
 eco_ndr_trial,uncommitted,2026-12-26,ECO routing (trial),,,,,0,,,scratch sessions on the finish database of release_1_2_2_second at 4 and 6 threads: fillers removed and global route redone with no change; the first detailed-route iteration left 317 spacing violations with the tree's 124 non-default rules and 0 with them cleared; no database written
+release_1_2_2,55944fc,2026-12-26,GDS and sign-off,32.1,0.0,13.6,0,0,5179.5,38789,fresh clone of ab9b50f with its ECO run at b14c660; make signoff failed only rebuilt and record; --release at 55944fc SIGNOFF PASS; every own check passed; 180 clock pads; clk spread 77.9 ps at SS; lane stage spread 89.7 ps
