@@ -256,7 +256,8 @@ Release 1.1 placed 44,734 cells, 7,911 of them hold buffers, against the
 planned 39,000.
 The causes found in its records (C1 to C4) and the findings of the review of
 the recovery's order (A1 to A5) are below, each with the run or check that
-covers it (*Area recovery*, *Release 1.2*, *Release 1.2.1*).
+covers it (*Area recovery*, *Release 1.2*, *Release 1.2.1*, *Release
+1.2.2*).
 
 .. list-table::
    :header-rows: 1
@@ -282,12 +283,12 @@ covers it (*Area recovery*, *Release 1.2*, *Release 1.2.1*).
        stage pads the branches that still arrive early on global routes
        with buffer chains ahead of their own clock cells.
      - ``make clock-report`` (spread and each gated tree) on the release
-       build: 91.5 ps against 245.0 ps in Release 1.1 and 136.8 ps in
-       Release 1.2, within the 100 ps target (run release_1_2_1). Before
-       the pads, trees with the clock gates copied down to groups of nearby
-       registers came to 122.2 ps at best on the tree's estimate, against
-       84.1 ps for the tree builder with no gate at all (run
-       recovery_gate_copies, commit 559265d).
+       build: 77.9 ps against 245.0 ps in Release 1.1, 136.8 ps in Release
+       1.2 and 91.5 ps in Release 1.2.1, within the 100 ps target (run
+       release_1_2_2). Before the pads, trees with the clock gates copied
+       down to groups of nearby registers came to 122.2 ps at best on the
+       tree's estimate, against 84.1 ps for the tree builder with no gate at
+       all (run recovery_gate_copies, commit 559265d).
    * - C2
      - The scan chains were stitched by a snake over a rough placement before
        the tree existed, so consecutive flops of a chain hung on leaves far
@@ -307,8 +308,9 @@ covers it (*Area recovery*, *Release 1.2*, *Release 1.2.1*).
        endpoint to 22 ps, and the ECO holds 12 ps on the extracted layout at
        SS and at FF (specification, Hold margin).
      - ``make hold-classes`` in both modes at SS, TT and FF on the release
-       build: 32.3, 24.4 and 12.3 ps at worst (run release_1_2_1; 36.0, 24.5
-       and 12.4 ps in run release_1_2).
+       build: 41.5, 25.5 and 13.6 ps at worst (run release_1_2_2), against
+       32.3, 24.4 and 12.3 ps in run release_1_2_1 and 36.0, 24.5 and
+       12.4 ps in run release_1_2.
    * - C4
      - A scan link's hold buffer went on the shared stem of the flop's
        output, so it also delayed the functional fanout (1,907 buffers).
@@ -317,8 +319,8 @@ covers it (*Area recovery*, *Release 1.2*, *Release 1.2.1*).
        repair, and a shared hold buffer gives its scan inputs back to its
        input.
      - ``make hold-buffers``: no buffer feeds both a scan input and
-       functional pins, against 1,907 in Release 1.1 (runs release_1_2 and
-       release_1_2_1).
+       functional pins, against 1,907 in Release 1.1 (runs release_1_2,
+       release_1_2_1 and release_1_2_2).
    * - A1
      - The release bar asked for SIGNOFF PASS with nothing open and also let
        a missed new target stand as an open row, so a miss could be closed
@@ -335,8 +337,9 @@ covers it (*Area recovery*, *Release 1.2*, *Release 1.2.1*).
      - medium
      - The target is 39,400 placed cells, the plan plus the spare and tie
        cells, with every tree and repair buffer counted.
-     - ``make cell-count``: 38,778 on the release build of Release 1.2.1,
-       38,541 on Release 1.2's, 44,734 on Release 1.1's.
+     - ``make cell-count``: 38,789 on the release build of Release 1.2.2,
+       38,778 on Release 1.2.1's, 38,541 on Release 1.2's, 44,734 on
+       Release 1.1's.
    * - A3
      - The scan flop has one output, so a buffer on its scan branch alone
        still sits on a net that feeds functional logic; read literally,

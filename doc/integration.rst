@@ -9,7 +9,7 @@ east edge, and takes its clocks, resets, control port and scan ports on the
 north edge.
 The ports and their protocols are given in *Gyeongju-PME interface*.
 
-Every figure below comes from run release_1_2_1 (*Release 1.2.1*), which
+Every figure below comes from run release_1_2_2 (*Release 1.2.2*), which
 built the committed views and ended in SIGNOFF PASS, unless a section or row
 says otherwise.
 The last section names the command that makes each figure, so that you can
@@ -38,79 +38,77 @@ column when the abutting units' registers must meet those budgets.
      - Mean at the port registers (ps)
    * - ``clk``
      - SS
-     - 296.3
-     - 387.8
-     - 341.8
+     - 279.4
+     - 357.3
+     - 315.0
    * - ``clk``
      - FF
-     - 171.7
-     - 238.0
-     - 203.5
+     - 162.0
+     - 219.2
+     - 185.6
    * - ``cfg_clk``
      - SS
-     - 111.1
-     - 135.0
-     - 122.2
+     - 102.2
+     - 123.4
+     - 112.3
    * - ``cfg_clk``
      - FF
-     - 63.5
-     - 78.7
-     - 70.6
+     - 59.5
+     - 71.8
+     - 65.3
 
 The tree stage balances the 24 gated trees of ``clk`` against its
 free-running tree, and the route stage then pads the branches that still
 arrive early on global routes with buffer chains ahead of their own clock
-cells, 205 stages in all (*Gyeongju-PME specification*, section Clock tree).
-The pads raise the insertion of the early branches toward the latest, so
-``clk`` now reaches its pins later than in Release 1.2 (243.3 to 380.1 ps
-at SS) and within a narrower spread.
-At SS the five latest arrivals reach 387.3 to 387.8 ps, at three address
-generator registers (``u_addr_gen/spectral_valid``, ``write_valid_delay``
-and ``control_delay``) and two registers of channel 1 (``bank_address[29]``
-and ``write_data[116]``).
-The earliest arrival, 296.3 ps, is in the tree of lane 1's stage 5
-(``g_two_lanes.u_lane_1/clk_5``).
-Of the 4,525 ``clk`` register and macro clock pins, 9 have their latest SS
-arrival between 300 and 350 ps and 4,516 between 350 and 400 ps.
+cells, 180 stages in all (*Gyeongju-PME specification*, section Clock tree).
+The pads raise the insertion of the early branches toward the latest.
+At SS ``clk`` reaches its pins between 279.4 and 357.3 ps, against 243.3 to
+380.1 ps in Release 1.2 and 296.3 to 387.8 ps in Release 1.2.1.
+At SS the five latest arrivals reach 357.1 to 357.3 ps, at four gain
+registers of lane 0's stage 3 (``g_two_lanes.u_lane_0/gain_3[5]``, ``[7]``,
+``[8]`` and ``[9]``) and one register of its stage 4 (``direct_4[29]``).
+The earliest arrival, 279.4 ps, is in the free-running tree.
+Of the 4,525 ``clk`` register and macro clock pins, 4,099 have their latest
+SS arrival between 300 and 350 ps and 426 between 350 and 400 ps.
 
 ``make clock-report`` gives each tree of ``clk`` by the clock gate output
-that drives it, at SS in run release_1_2_1:
+that drives it, at SS in run release_1_2_2:
 
 ::
 
    tree                                   pins   earliest     latest     spread
-   free-running                           2073      300.2      387.8       87.6
-   g_two_lanes.u_lane_0/clk_4              166      310.0      373.6       63.6
-   g_two_lanes.u_lane_0/clk_5              272      303.9      380.6       76.7
-   g_two_lanes.u_lane_0/clk_6              160      303.3      376.4       73.1
-   g_two_lanes.u_lane_0/clk_7               68      311.5      371.9       60.4
-   g_two_lanes.u_lane_0/clk_8               72      324.1      384.7       60.6
-   g_two_lanes.u_lane_0/clk_9               64      322.1      384.6       62.5
-   g_two_lanes.u_lane_0/clk_gain            32      315.6      373.0       57.4
-   g_two_lanes.u_lane_0/clk_point_a         32      315.9      373.4       57.5
-   g_two_lanes.u_lane_0/clk_point_b         32      316.5      373.6       57.1
-   g_two_lanes.u_lane_1/clk_4              166      304.5      373.1       68.5
-   g_two_lanes.u_lane_1/clk_5              272      296.3      373.0       76.8
-   g_two_lanes.u_lane_1/clk_6              160      302.5      374.7       72.1
-   g_two_lanes.u_lane_1/clk_7               68      306.9      369.1       62.1
-   g_two_lanes.u_lane_1/clk_8               72      309.3      369.2       59.9
-   g_two_lanes.u_lane_1/clk_9               64      307.1      368.6       61.4
-   g_two_lanes.u_lane_1/clk_gain            32      314.3      378.3       63.9
-   g_two_lanes.u_lane_1/clk_point_a         32      311.6      371.1       59.5
-   g_two_lanes.u_lane_1/clk_point_b         32      322.5      382.6       60.1
-   load_clk                                128      309.4      384.8       75.4
-   table_clk                               192      312.1      384.9       72.8
-   u_pot_out/data_clk                      134      306.8      382.2       75.4
-   u_regs/access_clk                        42      311.2      372.1       60.9
-   u_regs/merge_clk                        128      301.7      376.8       75.1
-   u_regs/read_clk                          32      304.8      369.1       64.3
+   free-running                           2073      279.4      354.6       75.1
+   g_two_lanes.u_lane_0/clk_4              166      292.4      357.1       64.7
+   g_two_lanes.u_lane_0/clk_5              272      281.5      351.6       70.1
+   g_two_lanes.u_lane_0/clk_6              160      284.0      343.8       59.8
+   g_two_lanes.u_lane_0/clk_7               68      282.8      339.9       57.1
+   g_two_lanes.u_lane_0/clk_8               72      285.8      343.4       57.7
+   g_two_lanes.u_lane_0/clk_9               64      284.4      344.5       60.1
+   g_two_lanes.u_lane_0/clk_gain            32      298.2      357.3       59.1
+   g_two_lanes.u_lane_0/clk_point_a         32      297.6      356.6       59.0
+   g_two_lanes.u_lane_0/clk_point_b         32      291.6      344.9       53.3
+   g_two_lanes.u_lane_1/clk_4              166      279.5      348.5       69.0
+   g_two_lanes.u_lane_1/clk_5              272      279.9      347.0       67.1
+   g_two_lanes.u_lane_1/clk_6              160      281.2      350.0       68.8
+   g_two_lanes.u_lane_1/clk_7               68      282.2      341.4       59.1
+   g_two_lanes.u_lane_1/clk_8               72      281.9      352.7       70.8
+   g_two_lanes.u_lane_1/clk_9               64      293.2      351.9       58.7
+   g_two_lanes.u_lane_1/clk_gain            32      287.9      346.6       58.6
+   g_two_lanes.u_lane_1/clk_point_a         32      289.9      347.8       57.9
+   g_two_lanes.u_lane_1/clk_point_b         32      290.1      348.0       58.0
+   load_clk                                128      282.4      344.5       62.1
+   table_clk                               192      282.4      355.1       72.7
+   u_pot_out/data_clk                      134      281.7      354.3       72.6
+   u_regs/access_clk                        42      291.7      349.8       58.1
+   u_regs/merge_clk                        128      289.2      349.9       60.7
+   u_regs/read_clk                          32      289.0      347.6       58.6
 
 The spread of ``clk`` at SS, the latest arrival with the late derate less
-the earliest with the early derate, is 91.5 ps (296.3 to 387.8 ps), within
-the specification's target of 100 ps, against 245.0 ps in Release 1.1 and
-136.8 ps in Release 1.2.
-Each tree spans 57.1 to 87.6 ps, the free-running tree the most.
-The port registers reach their clock within 16.7 ps of their mean at SS (the
+the earliest with the early derate, is 77.9 ps (279.4 to 357.3 ps), within
+the specification's target of 100 ps, against 245.0 ps in Release 1.1,
+136.8 ps in Release 1.2 and 91.5 ps in Release 1.2.1.
+Each tree spans 53.3 to 75.1 ps, the free-running tree the most.
+The port registers reach their clock within 12.6 ps of their mean at SS (the
 sign-off's port skew check), so the spread costs only margins inside the
 block, which the sign-off times on the block's own tree.
 The port budgets count from the mean in the last column of the first table.
@@ -125,8 +123,8 @@ Every signal pin is a 0.024 um square on the die edge, on M4 on the west and
 east edges and on M5 on the north edge.
 The south edge has no pins.
 The map below is generated by ``make pin-map`` from the routed database of
-run release_1_2_1, and is pasted here as printed.
-It is the same as the map of Release 1.1 and Release 1.2.
+run release_1_2_2, and is pasted here as printed.
+It is the same as the map of Release 1.1, Release 1.2 and Release 1.2.1.
 Positions are the pin centres, in um from the south-west die corner along the
 edge (south to north on the west and east edges, west to east on the north
 edge).
@@ -215,12 +213,12 @@ Reach every one of the 40 straps at points spread along its length, because
 the block's figure assumes each strap is held at the supply over its whole
 length.
 
-In run release_1_2_1 the block's static drop was 0.79% on VSS and 0.68% on
+In run release_1_2_2 the block's static drop was 0.78% on VSS and 0.91% on
 VDD at 0.7 V against the specification's 2% per rail.
 The drop in M8 and M9, in the V7 cuts, and along each M7 strap between the
 chip's cuts therefore falls in the chip's share and must be added to the
 block's figure.
-On the workload test the block draws 73.7 mW at the typical corner, of which
+On the workload test the block draws 73.5 mW at the typical corner, of which
 55.2 mW is the macros' figure below.
 
 Macro power
@@ -229,7 +227,7 @@ Macro power
 The sign-off adds the specification's stated macro power to the power that
 each macro's Liberty model gives on the workload, and feeds the sum to the
 drop analysis.
-The table gives the figures of run release_1_2_1, the same as Release 1.2's.
+The table gives the figures of run release_1_2_2.
 
 .. list-table::
    :header-rows: 1
@@ -241,9 +239,9 @@ The table gives the figures of run release_1_2_1, the same as Release 1.2's.
      - Used for the drop (mW)
    * - ``fakeram_256x64`` (grid bank)
      - 8
-     - 3.02 each, 3.04 in ``u_channel_0/u_bank_1``
+     - 3.02 each, 3.03 in ``u_channel_0/u_bank_1``
      - 3.0
-     - 6.02 each, 6.04 in ``u_channel_0/u_bank_1``
+     - 6.02 each, 6.03 in ``u_channel_0/u_bank_1``
    * - ``fakeram_256x128`` (influence table)
      - 1
      - 3.01
@@ -296,7 +294,7 @@ Hold margin for flat timing
 ---------------------------
 
 The table gives the hold slack that is left at each class of endpoint in run
-release_1_2_1, with the sign-off's parasitics at SS, TT and FF.
+release_1_2_2, with the sign-off's parasitics at SS, TT and FF.
 The functional and the shift constraints gave the same figures in every
 class at every corner.
 
@@ -312,55 +310,51 @@ class at every corner.
      - Worst endpoint
    * - SRAM pins
      - 730
-     - 83.0
-     - 39.8
-     - 12.3
-     - 52
-     - ``u_channel_1/u_bank_2/u_ram/wd_in[42]`` at FF,
-       ``u_channel_0/u_bank_0/u_ram/wd_in[16]`` at TT,
-       ``u_channel_0/u_bank_0/u_ram/wd_in[54]`` at SS
+     - 91.2
+     - 45.4
+     - 16.4
+     - 29
+     - ``u_channel_1/u_bank_1/u_ram/addr_in[7]`` at FF,
+       ``u_channel_1/u_bank_2/u_ram/wd_in[30]`` at SS and TT
    * - port registers
-     - 579
-     - 42.0
-     - 24.4
-     - 15.3
-     - 27
-     - ``u_grid_in/beat_data[0]$_DFF_P_/D`` at SS and FF,
-       ``u_cfg_port/held_address[1]$_DFFE_PP_/D`` at TT
+     - 582
+     - 44.1
+     - 25.5
+     - 14.4
+     - 31
+     - ``u_grid_in/beat_data[13]$_DFF_P_/D`` at FF,
+       ``u_cfg_port/held_write_data[14]$_DFFE_PP_/D`` at SS and TT
    * - synchronizers
      - 7
-     - 64.5
-     - 38.0
-     - 25.9
+     - 66.1
+     - 42.1
+     - 25.3
      - 0
-     - ``u_core_cfg_reset_sync/second_stage$_DFF_P_/D``
+     - ``u_core_reset_sync/second_stage$_DFF_P_/D`` at SS and FF,
+       ``u_cfg_reset_sync/second_stage$_DFF_P_/D`` at TT
    * - lane stages
-     - 2960
-     - 49.2
-     - 30.1
-     - 19.7
-     - 3
-     - ``g_two_lanes.u_lane_1/g_multiplier[3].u_mult/product[1]$_DFF_P_/D``
-       at FF, ``g_two_lanes.u_lane_1/direct_7[12]$_DFF_P_/D`` at TT,
-       ``g_two_lanes.u_lane_0/direct_5[24]$_DFF_P_/D`` at SS
+     - 2956
+     - 43.7
+     - 26.6
+     - 18.2
+     - 4
+     - ``g_two_lanes.u_lane_0/direct_7[13]$_DFF_P_/D``
    * - scan paths
      - 4597
-     - 32.3
-     - 27.1
-     - 13.3
-     - 9
-     - ``table_gain[7]$_DFF_P_/SI`` at TT and FF,
-       ``g_two_lanes.u_lane_0/g_multiplier[3].u_mult/partial_carry[21]$_DFF_P_/SI``
-       at SS
+     - 41.5
+     - 28.9
+     - 13.6
+     - 8
+     - ``g_two_lanes.u_lane_1/gain_3[18]$_DFF_P_/SI`` at TT and FF,
+       ``g_two_lanes.u_lane_0/low_8[15]$_DFF_P_/SI`` at SS
    * - other
-     - 1252
-     - 55.2
-     - 34.2
-     - 17.9
-     - 6
-     - ``u_cfg_port/core_read_data[26]$_SDFFE_PP0P_/D`` at FF,
-       ``u_addr_gen/write_field_delay[4][20]$_DFF_P_/D`` at TT,
-       ``u_regs/slot_data[28]$_DFF_P_/D`` at SS
+     - 1253
+     - 51.9
+     - 30.6
+     - 20.2
+     - 0
+     - ``u_addr_gen/write_address[3]$_DFF_P_/D`` at FF,
+       ``u_addr_gen/write_field_delay[2][6]$_DFF_P_/D`` at SS and TT
 
 An endpoint falls in the first class that fits, in this order: SRAM pins, the
 scan input of any flop, synchronizer stages, port registers (the registers
@@ -368,10 +362,10 @@ that a port reaches through logic alone, and the output ports), the lane
 registers with the lane feeds and the channels' read capture and write
 registers, and the rest.
 No endpoint is under 20 ps at SS or TT.
-The worst slack of the block, 12.3 ps at FF, is at an SRAM write-data pin,
-whose figure is an estimate, and the worst register keeps 13.3 ps on its
-scan input (``table_gain[7]``) and 15.3 ps on a data input
-(``u_grid_in/beat_data[0]``).
+The worst slack of the block, 13.6 ps at FF, is at the scan input of a lane
+register (``g_two_lanes.u_lane_1/gain_3[18]``), and the worst data input
+keeps 14.4 ps (``u_grid_in/beat_data[13]``).
+The worst SRAM pin keeps 16.4 ps at FF, and its figure is an estimate.
 Every class keeps the specification's floor of 10 ps at every corner, which
 leaves room for the 4 to 6 ps by which flat timing of a block inside a chip
 has read hold worse than the block alone on this kit.
@@ -380,16 +374,16 @@ Paths inside the block are timed on its own clock tree, so flat timing at the
 chip changes them only through its derates, its hold uncertainty and its
 corners.
 Any hold uncertainty that you apply beyond the block's 8 ps comes straight out
-of these margins, and the thinnest internal margin is 12.3 ps at FF.
+of these margins, and the thinnest internal margin is 13.6 ps at FF.
 
 The port registers are timed against a minimum input and output delay of 0
 from the mean clock arrival of the port registers.
 At the chip, an abutting unit's launch may therefore lead that mean arrival by
-no more than its own clock-to-output and wire delay plus 15.3 ps at FF.
-At the outputs the worst hold slack at FF in the functional mode is 51.4 ps
-(``scan_out[7]``), and the functional outputs keep 55.2 ps or more
-(``cfg_rdata[27]``), which is what the capture registers of the abutting
+no more than its own clock-to-output and wire delay plus 14.4 ps at FF.
+At the outputs the worst hold slack at FF in the functional mode is 55.9 ps
+(``cfg_rdata[10]``), which is what the capture registers of the abutting
 units may need in hold time and clock lag together.
+The scan outputs keep 64.7 ps or more (``scan_out[7]``).
 
 The flow repairs hold to 0 ps at the clock tree, 22 ps at global routing and
 12 ps in the ECO, at SS and at FF alike, and the ECO checks its result on the
@@ -398,11 +392,11 @@ specification*, section Hold margin).
 Scan links are repaired first, with HB4xp67 delay cells on the scan input
 (SI) alone, so that the delay that a scan link needs never lies on a
 functional path.
-In run release_1_2_1 the block holds 2,342 hold buffers (``make
+In run release_1_2_2 the block holds 2,420 hold buffers (``make
 hold-buffers``).
-Of these, 2,033 come from the general repair of the stages, 308 are the
+Of these, 2,089 come from the general repair of the stages and 331 are the
 delay cells of scan links, and the ECO's patches after its extracted checks
-added one.
+added none.
 
 .. list-table::
    :header-rows: 1
@@ -410,15 +404,15 @@ added one.
    * - What they finally drive
      - Hold buffers
    * - logic on the way to a register
-     - 1,683
+     - 1,663
    * - scan inputs only
-     - 321
+     - 343
    * - SRAM inputs
-     - 217
+     - 264
    * - flop data pins directly
-     - 120
+     - 150
    * - a scan enable
-     - 1
+     - 0
    * - a scan input and functional pins
      - 0
 
@@ -428,16 +422,20 @@ added one.
    * - Cell
      - Hold buffers
    * - ``BUFx2_ASAP7_75t_R``
-     - 2,004
+     - 2,070
    * - ``BUFx2_ASAP7_75t_L``
-     - 30
+     - 17
+   * - ``BUFx3_ASAP7_75t_L``
+     - 1
+   * - ``BUFx6f_ASAP7_75t_L``
+     - 1
    * - ``HB4xp67_ASAP7_75t_R``
-     - 308
+     - 331
 
 A buffer is counted by the pins that it reaches through any further hold
 buffers.
-Of the 321 that feed scan inputs only, 308 are the HB4xp67 cells, and the
-other 13 are buffers of the general repair.
+Of the 343 that feed scan inputs only, 331 are the HB4xp67 cells, and the
+other 12 are buffers of the general repair.
 Removing a delay cell from a scan link in a later change costs that link its
 hold margin in shift and in the functional mode alike, since the scan flops'
 hold check on the scan input applies whatever the scan enable.
@@ -452,7 +450,7 @@ chain crosses a clock.
 The first stage of each of the five synchronizers is a plain flop and is not
 scanned.
 The scan shift script traced the chains on the final netlist of run
-release_1_2_1 before its simulation, and ``make pin-map`` found the same
+release_1_2_2 before its simulation, and ``make pin-map`` found the same
 lengths on the routed database:
 
 .. list-table::
@@ -487,10 +485,10 @@ both clocks run at 10 ns, and every port has 3.0 ns of input or output delay
 from the mean clock arrival.
 In functional mode ``scan_en`` must be held at 0, and the functional
 constraints set it so.
-The scan shift simulation of the final netlist of run release_1_2_1 shifted
+The scan shift simulation of the final netlist of run release_1_2_2 shifted
 576 bits through all nine chains without error.
-Every hold buffer on a scan path feeds scan inputs alone, 308 HB4xp67 delay
-cells and 13 buffers of the general repair in run release_1_2_1 (section
+Every hold buffer on a scan path feeds scan inputs alone, 331 HB4xp67 delay
+cells and 12 buffers of the general repair in run release_1_2_2 (section
 Hold margin for flat timing), and the shift constraints time them at every
 corner.
 
@@ -504,7 +502,7 @@ committed in ``views/`` (copied by ``make views-commit``), and the sign-off's
 rebuilt check shows each equal to the one that the build just wrote (the
 Liberty figures within 1% or 0.5 ps).
 The GDS, the netlist and the SPEF stay in the build folder, and *Release
-1.2.1* gives the size and SHA-256 of each.
+1.2.2* gives the size and SHA-256 of each.
 Since commit b7e4a46 the GDS headers and the SPEF header carry no date, so
 that a rebuild of the same layout writes the same bytes (*Views without
 dates*).
@@ -560,32 +558,33 @@ parasitics and once with the LEF and the Liberty model, at SS and at FF, and
 compares the two slacks port group by port group.
 A missing arc, or a difference over 10 ps (the bound of the specification,
 section Verification), fails it.
-In run release_1_2_1 it passed (slack in ps, difference model less flat, and
+In run release_1_2_2 it passed (slack in ps, difference model less flat, and
 the largest difference at one port of the group, with that port):
 
 ::
 
    unit           corner check       flat     model     diff  port max  at port
-   spreading      slow   setup      -43.6     -43.6      0.0       0.7  grid_in_grant
-   spreading      slow   hold       112.9     115.1      2.3       4.4  grid_in_valid
-   interpolation  slow   setup      146.7     147.0      0.3       0.8  pot_out_data[96]
-   interpolation  slow   hold        60.8      60.5     -0.2      -0.4  pot_out_valid
-   fabric         slow   setup     1440.3    1440.3     -0.0       0.6  cfg_rdata[16]
-   fabric         slow   hold        73.9      73.9      0.0       2.4  cfg_wdata[5]
-   spreading      fast   setup      239.0     238.8     -0.1       1.3  grid_in_grant
-   spreading      fast   hold        46.1      47.1      1.0       1.8  grid_in_valid
-   interpolation  fast   setup      347.0     347.1      0.1      -0.6  pot_out_data[98]
-   interpolation  fast   hold        16.6      16.4     -0.2      -0.8  pot_out_valid
-   fabric         fast   setup     1619.6    1619.6      0.1      -0.3  cfg_rdata[19]
-   fabric         fast   hold        27.0      27.0     -0.0       1.0  cfg_wdata[7]
+   spreading      slow   setup      -48.4     -48.3      0.1      -0.6  grid_in_data[14]
+   spreading      slow   hold       126.4     128.7      2.3       6.0  grid_in_data[0]
+   interpolation  slow   setup      112.9     113.1      0.1       0.3  pot_out_data[30]
+   interpolation  slow   hold        58.6      58.5     -0.1      -0.3  pot_out_data[30]
+   fabric         slow   setup     1379.6    1379.6      0.0       0.9  cfg_addr[5]
+   fabric         slow   hold        75.1      75.1     -0.0       2.4  cfg_wdata[11]
+   spreading      fast   setup      236.2     236.1     -0.1      -0.5  grid_in_data[14]
+   spreading      fast   hold        45.2      46.2      1.0       2.5  grid_in_data[0]
+   interpolation  fast   setup      333.6     333.8      0.2      -0.6  pot_out_data[104]
+   interpolation  fast   hold        18.3      18.2     -0.1      -0.6  pot_out_data[30]
+   fabric         fast   setup     1594.0    1594.1      0.1      -1.0  cfg_addr[3]
+   fabric         fast   hold        27.9      27.9     -0.1       1.5  cfg_addr[3]
 
 In the test chip the worst setup slack of the spreading unit's group is
--43.6 ps at SS, flat and on the model alike, while the sign-off times every
-block input at +33.0 ps or more.
+-48.4 ps at SS flat and -48.3 ps on the model, while the sign-off times every
+block input at +32.1 ps or more (``grid_in_data[6]``).
 The test chip is the more pessimistic, and the views play no part in it.
-The gap, 76.6 ps, is close to the 82.2 ps of Release 1.2 and the 83.8 ps of
-Release 1.1, and was traced on the release_1_0 build (run release_1_0,
-*Release 1.0*, the section on the test chip).
+The gap, 80.5 ps, is close to the 76.6 ps of Release 1.2.1, the 82.2 ps of
+Release 1.2 and the 83.8 ps of Release 1.1, and was traced on the
+release_1_0 build (run release_1_0, *Release 1.0*, the section on the test
+chip).
 On ``grid_in_data[8]`` of that build (-16.7 ps in the test chip, +62.0 ps
 in the sign-off)
 the unit register's clock-to-output of 79.5 ps comes on top of the input
@@ -601,11 +600,11 @@ fit inside it.
 Layout rule markers
 ~~~~~~~~~~~~~~~~~~~
 
-In run release_1_2_1 the sign-off's DRC deck ran on 49 of the die's 242
-windows and left 19,562 markers in 16 rules that the sign-off does not judge
+In run release_1_2_2 the sign-off's DRC deck ran on 49 of the die's 242
+windows and left 19,553 markers in 17 rules that the sign-off does not judge
 for this kit, because a stock block breaks them too.
 Your chip DRC will find the same kinds over the whole block.
-``make drc-markers`` places each marker of run release_1_2_1 as follows: near a
+``make drc-markers`` places each marker of run release_1_2_2 as follows: near a
 macro if it lies within 1 um of an SRAM outline, at the die edge if within
 1 um of it, in a standard or fill cell by its centre for the cell layers (up
 to M1 and V0), and on the power grid if it overlaps a supply wire or via of its
@@ -614,30 +613,31 @@ layers.
 ::
 
    rule             markers standard cells           fill     macro edge       die edge     power grid signal routing
-   GATE.ACTIVE.S.4        9              9              0              0              0              0              0
+   GATE.ACTIVE.S.4        8              8              0              0              0              0              0
    GATE.S.1              22              2             20              0              0              0              0
-   LIG.LISD.S.7          76             76              0              0              0              0              0
-   LIG.S.4-5           1634           1634              0              0              0              0              0
-   M1.S.2              1806           1806              0              0              0              0              0
-   M1.S.6                70             70              0              0              0              0              0
-   M4.S.3                 9              0              0              0              0              0              9
-   M4.S.4                 1              0              0              0              0              0              1
-   M4.S.5               318              0              0             20              0              0            298
-   M5.S.5                32              0              0              4              0              0             28
-   V0.S.1                26             26              0              0              0              0              0
-   V1.S.4               307              0              0              0              0              0            307
-   V2.M3.AUX.2         2904              0              0              0              0           2904              0
-   V4.M5.AUX.2         5990              0              0             45              0           5945              0
-   V5.M6.AUX.2         1612              0              0            154              0            618            840
-   V6.M7.AUX.2         4746              0              0            449              0           4297              0
-   all                19562           3623             20            672              0          13764           1483
+   LIG.LISD.S.7          58             58              0              0              0              0              0
+   LIG.S.4-5           1563           1563              0              0              0              0              0
+   M1.S.2              1778           1778              0              0              0              0              0
+   M1.S.4-5               1              1              0              0              0              0              0
+   M1.S.6                83             83              0              0              0              0              0
+   M4.S.3                11              0              0              0              0              1             10
+   M4.S.4                 3              0              0              0              0              1              2
+   M4.S.5               335              0              0             12              0              0            323
+   M5.S.5                24              0              0              4              0              0             20
+   V0.S.1                27             27              0              0              0              0              0
+   V1.S.4               304              0              0              0              0              0            304
+   V2.M3.AUX.2         2921              0              0              0              0           2921              0
+   V4.M5.AUX.2         6085              0              0             32              0           6053              0
+   V5.M6.AUX.2         1536              0              0            138              0            630            768
+   V6.M7.AUX.2         4794              0              0            441              0           4353              0
+   all                19553           3520             20            627              0          13959           1427
 
 The cell-layer markers lie inside logic cells, except 20 of the 22 GATE.S.1
 (exact gate pitch) markers, which lie in fill cells.
 Most of the rest are the via-width rules (AUX.2) at the power grid's via
 arrays.
 The spacing markers on M4 and M5 and the V1 and V5 markers off the grid lie
-mostly in signal routing, 672 markers lie within 1 um of an SRAM outline, and
+mostly in signal routing, 627 markers lie within 1 um of an SRAM outline, and
 none lies at the die edge.
 
 Spare cells
@@ -657,7 +657,7 @@ are left open, so they draw only leakage.
 There are 28 groups, 336 gates and 56 tie cells in all: 8 groups in each
 lane, 3 in each bank channel and 6 in the control strip (*Gyeongju-PME
 specification*, section Spare cells, gives the cells of a group).
-The place stage of run release_1_2_1 reports these counts.
+The place stage of run release_1_2_2 reports these counts.
 ``make cell-count`` lists 60 tie cells, because four more tie cells hold
 constants of the logic.
 
@@ -674,16 +674,15 @@ parasitics as well as logic.
 Where the figures come from
 ---------------------------
 
-In run release_1_2_1, ``make signoff`` ran the sign-off command, which
-failed only its rebuilt check, since the views committed then were Release
-1.2's; the views of this build were then committed, the sign-off with the
-release bars passed on the same build, and every own check passed, run with
-``make -k own-checks`` on that build (*Release 1.2.1*).
+In run release_1_2_2, ``make signoff`` built the block and ran the
+sign-off command, which then ran again with ``--release`` on the same build
+once its views and figures were committed, and passed (*Release 1.2.2*).
+``make -k own-checks`` ran on the same build and passed every one.
 ``make signoff`` does not run ``make pin-map``, so the pin map and the strap
 table were taken from a run of it on the same routed database.
-Figures of Release 1.2, Release 1.1 and Release 1.0 appear only as
-comparisons and in the test chip's trace of section Views, and each names
-its release.
+Figures of Release 1.2.1, Release 1.2, Release 1.1 and Release 1.0 appear
+only as comparisons and in the test chip's trace of section Views, and each
+names its release.
 
 Run each command from a checkout with ``FLOW_DIR`` set to the flow folder of
 the run and ``SIGNOFF_OUT`` to the sign-off command's output folder of the same
@@ -697,6 +696,8 @@ run.
    * - clock insertion delay, earliest and latest, arrivals by tree, and the
        ``clk`` spread
      - ``make clock-report``
+   * - clock pad stages
+     - the route stage's log, line ``clock pads: N stages in the tree``
    * - mean clock arrival at the port registers, port skew
      - the sign-off's report, its clock arrival figures and port skew items
        of mode ``func``
@@ -713,6 +714,8 @@ run.
      - ``make hold-classes``
    * - hold buffers by what they feed and by cell
      - ``make hold-buffers``
+   * - worst setup slack at the block inputs
+     - the sign-off's report, its setup check of mode ``func`` at SS
    * - output hold slack
      - the sign-off's report, its output hold check of mode ``func`` at FF,
        and ``$SIGNOFF_OUT/timing/func/FF/sta.tsv`` for each output

@@ -438,6 +438,9 @@ A control request crosses to ``clk`` by a four-phase handshake with two-flop
 synchronizers on the request and acknowledge levels, and the address, write
 flag and write data are held stable in ``cfg_clk`` registers for the whole
 handshake, so the core copies them without a synchronizer.
+The read data wait in a ``clk`` register from before the acknowledge level
+rises until the handshake ends, and no reset clears that register, so the
+port samples it without a synchronizer during either reset as well.
 
 Clock gates (``ICGx1_ASAP7_75t_R`` behind ``pme_clock_gate``) sit in front of
 the lane data registers, the table data path, the load and output staging
@@ -538,14 +541,16 @@ A balanced clock tree, scan chains stitched on it and margins chosen corner
 by corner (sections Clock tree and Hold margin) brought the final layout of
 Release 1.2 to 38,541 placed cells and 5,155.3 um2, 2,368 of them hold
 buffers (run release_1_2).
-The clock pads of Release 1.2.1 (section Clock tree) brought it to 38,778
-placed cells and 5,182.2 um2, with 205 pad stages among 929 clock tree
-buffers and 2,342 hold buffers (run release_1_2_1).
+The clock pads (section Clock tree) brought Release 1.2.1 to 38,778 placed
+cells and 5,182.2 um2 (run release_1_2_1).
+Release 1.2.2 has 38,789 placed cells and 5,179.5 um2, with 180 pad stages
+among 913 clock tree buffers and 2,420 hold buffers (run release_1_2_2).
 The outline and its derivation are unchanged.
 The outline was frozen at RTL freeze.
 
 Release 1.2 holds the final layout to the following targets, besides every
-target above and the sign-off limits, and Release 1.2.1 keeps them.
+target above and the sign-off limits, and Release 1.2.1 and Release 1.2.2
+keep them.
 
 .. list-table::
    :header-rows: 1
@@ -553,21 +558,21 @@ target above and the sign-off limits, and Release 1.2.1 keeps them.
    * - Target
      - Limit
      - Release 1.2 (run release_1_2)
-     - Release 1.2.1 (run release_1_2_1)
+     - Release 1.2.2 (run release_1_2_2)
    * - placed cells, every tree, repair, spare and tie cell counted
      - at most 39,400
      - 38,541
-     - 38,778
+     - 38,789
    * - standard-cell area
      - at most 5,250 um2
      - 5,155.3 um2
-     - 5,182.2 um2
+     - 5,179.5 um2
    * - ``clk`` arrival spread at SS, the latest arrival with the late derate
        less the earliest with the early derate, over the 4,525 register and
        macro clock pins
      - at most 100 ps
      - 136.8 ps, not met
-     - 91.5 ps
+     - 77.9 ps
    * - hold buffers whose output drives both a scan input and functional
        logic
      - none
@@ -576,11 +581,11 @@ target above and the sign-off limits, and Release 1.2.1 keeps them.
    * - workload power
      - at most 75.7 mW
      - 73.4 mW
-     - 73.7 mW
+     - 73.5 mW
    * - LVT cells
      - at most 10,492
      - 9,676
-     - 9,914
+     - 9,764
 
 A buffer that drives scan inputs alone is allowed.
 The LVT limit is a count, because the share rises as buffers go.
@@ -728,6 +733,10 @@ register tree to match the gates' latency.
 A gated tree's own depth (the gate plus two to four buffer levels, 70 to
 155 ps at SS) is not part of that match, so in Release 1.1 the gated
 registers reached their clock up to 150 ps after the free-running ones.
+The SRAM clock pins are taken off the net before the trees are built, and
+each then hangs on the nearest leaf that clocks registers of the free-running
+tree, never on a leaf of the gates' own tree, which arrives about 150 ps
+earlier.
 The tree stage therefore balances the built tree itself, at the slow corner
 on placement estimates:
 
@@ -758,9 +767,9 @@ the registers, left 122.2 ps at best on the tree's estimate, and the tree
 builder leaves 84.1 ps with no gate at all (run recovery_gate_copies), so the
 tree stage keeps the balance above.
 
-On global routes the balanced tree still spreads 141.2 ps at SS, because
-whole branches arrive early, and a branch moved there takes a new route whose
-delay the move did not foresee (run recovery_grbal).
+On global routes the balanced tree still spreads 144.5 ps at SS (run
+release_1_2_2), because whole branches arrive early, and a branch moved there
+takes a new route whose delay the move did not foresee (run recovery_grbal).
 The route stage therefore pads the early branches before its repairs:
 
 * A chain of up to three buffers goes ahead of the clock cell whose whole
@@ -781,9 +790,9 @@ The route stage therefore pads the early branches before its repairs:
 
 The 75 ps leave 25 ps of the target for the change from global to extracted
 routes.
-In run release_1_2_1 205 stages took the spread on global routes from 141.2
-to 84.8 ps, and on the final layout the clock report reads 91.5 ps (296.3
-to 387.8 ps), within the target.
+In run release_1_2_2 180 stages took the spread on global routes from 144.5
+to 77.6 ps, and on the final layout the clock report reads 77.9 ps (279.4
+to 357.3 ps), within the target.
 
 Hold margin
 ~~~~~~~~~~~
@@ -824,6 +833,10 @@ feeds the next scan input gives that scan input back to its own input, and
 the scan link is then delayed on its SI pin alone.
 The ECO extracts its routed result, times each corner alone, and gives each
 endpoint still under 12 ps delay buffers on its own pin, up to three times.
+It takes the tree's non-default rules off before it routes, because a second
+router session judges the routed clock wires' double spacing against the
+cells' own pins beside the rails, and it routes every net again if a route
+of the changed nets leaves violations.
 
 Timing budgets
 ~~~~~~~~~~~~~~
