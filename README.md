@@ -272,7 +272,7 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs the block off.
 lock,design,bench,coverage,mutants`, the four-state reset test and its failing case,
 the flow through global placement with the floorplan check and its failing
 cases, and `signoff run --early` on the placed database.
-It passed in 853 s on 8 threads from a fresh clone of commit 6c2c0bd with an
-empty `HOME` (`.ci/run`), alone on the machine; later commits change the
+It passed in 1,320 s on 8 threads from a fresh clone of commit 9531db9 with
+an empty `HOME` (`.ci/run`); later commits change the documents and the
 README only.
 `build/` holds every generated file and is never committed.
